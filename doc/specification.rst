@@ -461,8 +461,12 @@ The planned split is 80 ps from the pin to the controller, 55 ps in the controll
 335 ps in all, which leaves 15 ps of margin.
 Controller gates and clock buffers are SLVT, and clock wires are estimated on M5 and M6, because the platform's default clock-wire resistance is well above that of M5.
 
-The adc controller sits at the ``adc_clk`` pin, and its domain stays within the strip above the keep-out.
-In shift its tree starts at the ``scan_clk`` pin instead, about 165 um from the controller, so that branch of ``scan_clk`` is buffered like the ``dac_clk`` trunk.
+The adc controller sits at the branch point of its own tree, near the centre of the ``adc_clk`` registers, at about (160, 99) um.
+It was first placed at the ``adc_clk`` pin on the east edge, but the domain's registers spread from x = 23 to 243 um (run p5),
+so in shift ``scan_clk`` had to come about 200 um from its pin to the controller before a tree that already spanned the die,
+and shift insertion came to 431 ps against 350 (run c1).
+At the branch point both trunks feed the same tree: ``adc_clk`` comes about 100 um from its pin and ``scan_clk`` about 120 um from its pin,
+each buffered about every 50 um with the ``dac_clk`` trunk's non-default rule.
 Memory clock pins are balanced with the registers that talk to them.
 
 Size

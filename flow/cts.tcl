@@ -1,21 +1,6 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-# slow and fast corners
-suppress_message STA 1212
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  # The fast SIMPLE RVT library comes in two releases. The first in name
-  # order is the one that the platform's own flow reads.
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]] 0]
-    }
-  }
-  # The SRAMs have a single view, which serves both corners under their own derate.
-  foreach master {fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeram7_256x32} {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
-  }
-}
+source [file dirname [info script]]/corners.tcl
 
 read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
 source [file dirname [info script]]/settings.tcl
@@ -33,6 +18,9 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster [regsub {_R$} [$master getName] _SL]]
   }
 }
+# The adc controller's OR gate drives its tree's root buffer directly, about
+# 30 um away: a separate buffer behind it cost 24 ps of shift insertion (run c2).
+[$block findInst u_occ_adc.u_clock_or.u_or] swapMaster [$db findMaster OR2x6_ASAP7_75t_SL]
 
 # clock wires on M5 and M6
 set_wire_rc -clock -layers {M5 M6}
@@ -103,25 +91,42 @@ lappend held [trunk_buffer [[$block findBTerm dac_clk] getNet] clock_trunk_dac_1
   [expr {($pin_x + $gate_x) / 2}] [expr {($pin_y + $gate_y) / 2}]]
 lappend held [trunk_buffer [[$block findBTerm dac_clk] getNet] clock_trunk_dac_0 [expr {$pin_x - 3}] $pin_y]
 
+# A chain of buffers, one at the start point and then one about every 80 um
+# on the straight line to the end point, each driving the next. The last
+# buffer drives the given loads, or every input on the net. At 50 um the
+# 120 um scan_clk chain took three buffers and 173 ps from the pin to the
+# controller's output (run c2).
+proc trunk_chain {net name x0 y0 x1 y1 {loads {}}} {
+  set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 80.0)))}]
+  set buffers {}
+  for {set step $steps} {$step > 0} {incr step -1} {
+    set fraction [expr {($step - 1.0) / $steps}]
+    set buffer [trunk_buffer $net ${name}_[expr {$step - 1}] [expr {$x0 + ($x1 - $x0) * $fraction}] \
+      [expr {$y0 + ($y1 - $y0) * $fraction}] $loads]
+    lappend buffers $buffer
+    set loads [list [$buffer findITerm A]]
+  }
+  return $buffers
+}
+
 # The scan_clk pin stands above the dac_clk controller, and the adc_clk
-# controller, about 200 um away, gets a chain of its own.
+# controller, about 120 um away, gets a chain of its own.
 lassign [location [lindex [[$block findBTerm scan_clk] getBPins] 0]] pin_x pin_y
 lappend held [trunk_buffer [[$block findBTerm scan_clk] getNet] clock_trunk_scan_0 $pin_x [expr {$pin_y - 3}]]
 set scan_gate [$block findInst u_occ_adc.u_scan_gate.u_icg]
 lassign [location $scan_gate] gate_x gate_y
-set load [$scan_gate findITerm CLK]
-foreach step {3 2 1} {
-  set buffer [trunk_buffer [$block findNet clock_trunk_scan_0_out] clock_trunk_scan_adc_$step \
-    [expr {$pin_x + ($gate_x - $pin_x) * $step / 4.0}] [expr {$pin_y + ($gate_y - $pin_y) * $step / 4.0}] [list $load]]
-  lappend held $buffer
-  set load [$buffer findITerm A]
-}
+lappend held {*}[trunk_chain [$block findNet clock_trunk_scan_0_out] clock_trunk_scan_adc $pin_x [expr {$pin_y - 3}] \
+  $gate_x $gate_y [list [$scan_gate findITerm CLK]]]
+# The first buffer of the chain shares its start point with clock_trunk_scan_0.
+set first [$block findInst clock_trunk_scan_adc_0]
+$first setLocation [ord::microns_to_dbu [expr {$pin_x + 2}]] [ord::microns_to_dbu [expr {$pin_y - 3}]]
 
+# The adc_clk pin is on the east edge, about 100 um from its controller.
 lassign [location [lindex [[$block findBTerm adc_clk] getBPins] 0]] pin_x pin_y
-lappend held [trunk_buffer [[$block findBTerm adc_clk] getNet] clock_trunk_adc_in [expr {$pin_x - 3}] $pin_y]
+set functional_gate [$block findInst u_occ_adc.u_functional_gate.u_icg]
+lassign [location $functional_gate] gate_x gate_y
+lappend held {*}[trunk_chain [[$block findBTerm adc_clk] getNet] clock_trunk_adc_in [expr {$pin_x - 3}] $pin_y $gate_x $gate_y]
 
-lassign [location [$block findInst u_occ_adc.u_clock_or.u_or]] gate_x gate_y
-lappend held [trunk_buffer [$block findNet clk_adc] clock_trunk_adc_0 [expr {$gate_x + 1}] $gate_y]
 detailed_placement
 
 foreach inst [$block getInsts] {
@@ -135,7 +140,7 @@ foreach inst $held {
 
 # tree
 repair_clock_inverters
-clock_tree_synthesis -clk_nets {clk_dac clock_trunk_adc_0_out clk_apb} \
+clock_tree_synthesis -clk_nets {clk_dac clk_adc clk_apb} \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -balance_levels -apply_ndr none
 
@@ -161,9 +166,18 @@ foreach {pin root} $sram_clocks {
   set box [$pin getBBox]
   set pin_x [$box xCenter]
   set pin_y [$box yCenter]
+  # The buffer joins the net that feeds a register leaf, at the same depth as
+  # the leaf buffers. Of those nets it takes the one whose driver is nearest,
+  # since the wire from that driver is unbuffered: from the driver of the
+  # nearest leaf it was 89 um long for u_cap_ram1 (run c2).
   set best ""
   foreach driver [dict get $leaves $root] {
-    lassign [[$driver getInst] getLocation] x y
+    set feed [[[$driver getInst] findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $driver
@@ -178,7 +192,7 @@ foreach {pin root} $sram_clocks {
   [$buffer findITerm A] connect [[[$best getInst] findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "%s clk beside %s, %.1f um away" [[$pin getInst] getName] [[$best getInst] getName] \
+  puts [format "%s clk fed beside %s, its feed's driver %.1f um away" [[$pin getInst] getName] [[$best getInst] getName] \
     [ord::dbu_to_microns $best_distance]]
 }
 
@@ -199,15 +213,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc slack_table {channel} {
-  puts $channel [format "%-7s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  foreach corner {slow fast} {
-    puts $channel [format "%-7s %12.1f %12.1f %12.1f %12.1f" $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-}
-
 puts "before repair"
 slack_table stdout
 
@@ -223,23 +228,22 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # trunk rule
-# The trunk nets, from the dac_clk port to the controller, get double width
-# and spacing on M5 to M7.
+# The trunk nets, from the dac_clk, adc_clk and scan_clk ports to the
+# controllers, get double width and spacing on M5 to M7.
 create_ndr -name clock_trunk -spacing {M5:M7 0.064} -width {M5:M7 0.064}
-set trunk [[$block findBTerm dac_clk] getNet]
-while {1} {
-  $trunk setNonDefaultRule [$block findNonDefaultRule clock_trunk]
-  set next ""
-  foreach iterm [$trunk getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set next [[$inst findITerm Y] getNet]
+foreach port {dac_clk adc_clk scan_clk} {
+  set trunk [[$block findBTerm $port] getNet]
+  while {$trunk ne ""} {
+    $trunk setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    set next ""
+    foreach iterm [$trunk getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clock_trunk_* [$inst getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
     }
+    set trunk $next
   }
-  if {$next eq ""} {
-    break
-  }
-  set trunk $next
 }
 
 global_connect
@@ -250,22 +254,5 @@ write_sdc $::env(FLOW_BUILD)/6_cts.sdc
 set reports $::env(FLOW_BUILD)/reports
 set report [open $reports/cts.txt w]
 slack_table $report
-set cells 0
-set slvt 0
-set clock_buffers 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match {TAPCELL*} $name]} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL $name]} {
-    incr slvt
-  }
-  if {[regexp {^(clkbuf|clock_trunk)} [$inst getName]]} {
-    incr clock_buffers
-  }
-}
-puts $report [format "cells %d, SLVT %d (%.1f%%), clock buffers %d" $cells $slvt [expr {100.0 * $slvt / $cells}] \
-  $clock_buffers]
+cell_summary $report
 close $report

@@ -231,8 +231,11 @@ foreach row [$block getRows] {
 
 # clock controllers
 # The dac_clk controller sits at the branch point of its tree in the centre
-# column, and the adc_clk controller at its pin. The placement stage puts
-# their cells there.
+# column. The adc_clk controller sits at the branch point of its tree too,
+# near the centre of the adc_clk registers, which run p5 placed from x = 23 to
+# 243 um around (160, 99) um. At the adc_clk pin it left scan_clk a 200 um
+# trunk from the north edge, and shift insertion came to 431 ps (run c1).
+# The placement stage puts their cells there.
 set dac_controller_y [expr {($core_bottom + $core_top) / 2}]
 odb::dbDoubleProperty_create $block dac_controller_x $column_x
 odb::dbDoubleProperty_create $block dac_controller_y $dac_controller_y
@@ -240,8 +243,8 @@ odb::dbDoubleProperty_create $block dac_controller_y $dac_controller_y
 set adc_low [expr {$keepout_side + 2}]
 set adc_high [expr {[microns [[$cap_ram1 getBBox] yMin]] - 2}]
 set adc_clk_y [expr {($adc_low + $adc_high) / 2}]
-odb::dbDoubleProperty_create $block adc_controller_x [expr {$core_right - 3}]
-odb::dbDoubleProperty_create $block adc_controller_y $adc_clk_y
+odb::dbDoubleProperty_create $block adc_controller_x [expr {$column_x + 0.42 * ($core_right - $column_x)}]
+odb::dbDoubleProperty_create $block adc_controller_y [expr {$core_bottom + 0.645 * ($core_top - $core_bottom)}]
 
 # pins
 proc spread_pins {names layer side from to} {

@@ -80,3 +80,21 @@ Run c1 has the first clock trees; DRC and routed figures come with detailed rout
      - not run
      - 
      - first trees; adc_clk insertion in shift 430.8 ps over 350 (`c1-cts.rst`)
+   * - c2
+     - clock tree
+     - +22.5
+     - 0
+     - +14.4 (fast)
+     - not read
+     - not run
+     - 
+     - adc controller at its tree's branch point; shift insertion 375.7 ps, still over (`c3-adc-controller.rst`)
+   * - c3
+     - clock tree
+     - +22.5
+     - 0
+     - +14.4 (fast)
+     - not read
+     - not run
+     - 
+     - two buffers a trunk, OR2x6 at the adc root; adc_clk shift insertion 341.3 ps, every clock item passes (`c3-adc-controller.rst`)
