@@ -165,5 +165,22 @@ Positions are from the south-west corner of the first outline, and they move wit
      - 49, 99, 149
      - 12, 62, 112
 
-No bump is placed over the keep-out, so the ``VDD`` site at (174, 12) is left out.
-Each bump column lies on an M9 strap of its rail.
+No bump is placed over the keep-out, which starts at x = 194.3 um, so every site above stands.
+The M9 straps of a rail are 21.6 um apart, so the columns above do not all lie on a strap of their rail.
+The analysis moves each column onto the nearest M9 strap of its rail, by at most 8.7 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feed columns x (um)
+     - Rows y (um)
+   * - ``VDD``
+     - 31.28, 74.48, 117.68, 182.48
+     - 12, 62, 112
+   * - ``VSS``
+     - 49.68, 92.88, 157.68
+     - 12, 62, 112
+
+``scripts/bump_sources.tcl`` (``make bump-sources``) computes these feed points from the power grid and prints them as the
+sign-off configuration's ``[power]`` sources.

@@ -153,6 +153,23 @@ set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
 result [expr {$utilization >= 45 && $utilization <= 55}] [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
   $utilization $cell_area $macro_area $free]
 
+# SLVT share
+# Standard cells other than taps, fill and decap; at most 35% may be SLVT.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+result [expr {$cells > 0 && $slvt_share <= 35}] [format "SLVT share %.1f%% (%d of %d cells, limit 35%%)" $slvt_share $slvt $cells]
+
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect - 1.6) < 0.01}] [format "die %.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
 

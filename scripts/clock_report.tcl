@@ -26,7 +26,12 @@ switch $corner {
 switch $mode {
   func {set sources {dac_clk dac_clk adc_clk adc_clk}}
   shift {set sources {dac_clk scan_clk adc_clk scan_clk}}
-  default {error "CLOCK_MODE must be func or shift, not $mode"}
+  capture {
+    # The launch and capture pulses take the functional clock's path through
+    # the functional clock gate and the OR gate, as in func.
+    set sources {dac_clk dac_clk adc_clk adc_clk}
+  }
+  default {error "CLOCK_MODE must be func, shift or capture, not $mode"}
 }
 suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
@@ -96,7 +101,7 @@ foreach inst [$block getInsts] {
 # The clock ports get the flow's driving cell and derates, so each arrival
 # includes the port's own transition and 5% of late derate.
 source [file dirname [info script]]/../constraints/common.tcl
-puts "corner $corner, mode $mode, late rising arrivals from the source port, skew limit $skew_limit ps, insertion limit $insertion_limit ps"
+puts "database $::env(CLOCK_DB), corner $corner, mode $mode, late rising arrivals from the source port, skew limit $skew_limit ps, insertion limit $insertion_limit ps"
 puts [format "%-8s %-6s %6s %10s %10s %10s  %s" domain mode sinks "min (ps)" "max (ps)" "skew (ps)" "latest sink"]
 
 foreach {domain port} $sources {
@@ -113,7 +118,13 @@ foreach port {dac_clk adc_clk scan_clk} {
   }
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# A routed database comes with its extracted parasitics; a placed one is
+# estimated.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 foreach {domain port} $sources {
   if {![dict exists $domains $domain]} {

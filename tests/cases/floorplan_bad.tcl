@@ -38,4 +38,17 @@ foreach iterm [$net getITerms] {
   }
 }
 
+# every second logic cell swapped to its SLVT twin, which puts the share over 35%
+set db [ord::get_db]
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*_ASAP7_75t)_[LR]$} $name -> base] && ![string match TAPCELL* $name] && [incr count] % 2 == 0} {
+    set twin [$db findMaster ${base}_SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+    }
+  }
+}
+
 write_db $::env(FLOW_BUILD)/cases/floorplan_bad.odb
