@@ -9,7 +9,7 @@ FLOW_THREADS ?= $(THREADS)
 
 .PHONY: all cases rtl-lint bench mutants function occ fourstate scan-sim ci signoff
 
-all: place
+all: gds
 
 cases:
 	python3 model/gen_cases.py
@@ -46,5 +46,27 @@ scan-sim: $(SCAN_DB)
 ci:
 	bash .ci/checks
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+# The whole sign-off: every stage from the RTL to GDS, the sign-off command on
+# the routed design, then the project's own checks on the same database. Each
+# part runs even when an earlier one fails, and the target fails if any did.
+FINAL_DB := $(FLOW_BUILD)/6_final.odb
+FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
+
+signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory flow-check-cases || status=1; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory clock-check-cases || status=1; \
+	bash tests/scan/run.sh --database $(FINAL_DB) || status=1; \
+	bash tests/occ/run.sh || status=1; \
+	bash tests/fourstate/run.sh || status=1; \
+	echo "own checks: $$([ $$status -eq 0 ] && echo all passed || echo some FAILED)"; \
+	exit $$status

@@ -44,7 +44,7 @@ $(FLOW_BUILD)/4_scan.stamp: $(FLOW_BUILD)/3_pdn.odb flow/scan.tcl flow/open.tcl 
 $(FLOW_BUILD)/5_1_global.stamp: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/5_place.stamp: $(FLOW_BUILD)/5_1_global.odb flow/place.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/5_place.odb flow/report_place.tcl flow/open.tcl $(FLOW_COMMON)
-$(FLOW_BUILD)/6_cts.stamp: $(FLOW_BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_cts.stamp: $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.stamp
 	@test -n "$(FLOW_SDC)" || { echo "no constraints/flow.sdc or constraints/func.sdc"; exit 1; }
@@ -107,13 +107,14 @@ flow-check-cases: $(FLOW_BUILD)/5_1_global.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 
 CLOCK_DB ?= $(FLOW_BUILD)/6_cts.odb
+CLOCK_SPEF ?=
 CLOCK_RUN = openroad -exit -no_init -threads $(FLOW_THREADS) scripts/clock_report.tcl
 
 clock-check: $(CLOCK_DB)
 	@mkdir -p $(FLOW_BUILD)/logs
-	@status=0; for corner in slow fast; do for mode in func shift; do \
+	@status=0; for corner in slow fast; do for mode in func shift capture; do \
 	  log=$(FLOW_BUILD)/logs/clock_report_$${corner}_$$mode.log; \
-	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode $(CLOCK_RUN) > $$log 2>&1 || status=1; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode $(CLOCK_RUN) > $$log 2>&1 || status=1; \
 	  grep -E "^(corner|domain|dac_clk|adc_clk|PASS|FAIL|clock report)|Error" $$log; \
 	done; done; exit $$status
 
@@ -125,5 +126,68 @@ clock-check-cases: $(FLOW_BUILD)/6_cts.odb
 	  || { echo "not caught: $$line"; exit 1; }; done < tests/cases/clock_bad.expect
 	@echo "clock_bad: every expected failure was caught"
 
+# routing, the ECO stage and the sign-off views
+.PHONY: grt route eco final gds
+
+grt: $(FLOW_BUILD)/7_grt.odb
+route: $(FLOW_BUILD)/8_route.odb
+eco: $(FLOW_BUILD)/9_eco.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/7_grt.stamp: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/8_route.stamp: $(FLOW_BUILD)/7_grt.odb flow/detail_route.tcl flow/libraries.tcl
+$(FLOW_BUILD)/8_route_spef.stamp: $(FLOW_BUILD)/8_route.odb flow/extract.tcl
+$(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/9_eco.odb flow/final.tcl flow/libraries.tcl
+$(FLOW_BUILD)/6_final_spef.stamp: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
+$(FLOW_BUILD)/6_final_gds.stamp: $(FLOW_BUILD)/6_final.odb flow/config.mk
+
+$(FLOW_BUILD)/7_grt.odb: $(FLOW_BUILD)/7_grt.stamp
+	FLOW_INPUT=6_cts.odb $(OPENROAD_RUN) flow/global_route.tcl > $(FLOW_BUILD)/logs/7_grt.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/7_grt.log; exit 1; }
+
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.stamp
+	FLOW_INPUT=7_grt.odb $(OPENROAD_RUN) flow/detail_route.tcl > $(FLOW_BUILD)/logs/8_route.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/8_route.log; exit 1; }
+
+$(FLOW_BUILD)/8_route.spef: $(FLOW_BUILD)/8_route_spef.stamp
+	FLOW_INPUT=8_route.odb FLOW_SPEF=8_route.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/8_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/8_extract.log; exit 1; }
+
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.stamp
+	FLOW_INPUT=8_route.odb FLOW_SPEF=8_route.spef $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/9_eco.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
+	FLOW_INPUT=9_eco.odb $(OPENROAD_RUN) flow/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/6_final.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final_spef.stamp
+	FLOW_INPUT=6_final.odb FLOW_SPEF=6_final.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/6_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/6_extract.log; exit 1; }
+
+# The GDS is streamed by the flow's KLayout script from the final DEF, with
+# the platform's layer map and the cells kept as instances. The SRAMs have no
+# layout in the kit, so their cells stay empty.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final_gds.stamp
+	mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS_RUN) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(FLOW_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/6_gds.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v
+
+# pictures of the routed design
+.PHONY: final-picture
+final-picture: $(FLOW_BUILD)/final.png
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.odb flow/report_final.tcl
+	$(OPENROAD_RUN) flow/report_final.tcl > $(FLOW_BUILD)/logs/report_final.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/report_final.log; exit 1; }
+
+# feed points of the IR analysis for signoff/varazze_awg.toml
+.PHONY: bump-sources
+bump-sources: $(FLOW_BUILD)/3_pdn.odb
+	set -o pipefail; BUMP_DB=$(FLOW_BUILD)/3_pdn.odb openroad -exit -no_init scripts/bump_sources.tcl | grep -E '^(sources|FAIL)'

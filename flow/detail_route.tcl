@@ -1,0 +1,35 @@
+# Detailed route on M2 to M7 from the global route's guides, then filler and
+# decap cells in every free site of the rows.
+source [file dirname [info script]]/libraries.tcl
+read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+if {![grt::have_routes]} {
+  error "$::env(FLOW_INPUT) holds no global route"
+}
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/route_drc.rpt -output_maze $::env(FLOW_BUILD)/logs/route_maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/route_antennas.txt
+
+# Fill: decap where it fits, filler elsewhere, all RVT.
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# Every signal net must be routed.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wire, first [lindex $unrouted 0]"
+}
+write_db $::env(FLOW_BUILD)/8_route.odb

@@ -1,0 +1,114 @@
+# ECO on the routed database. Timing is read at both corners on the extracted
+# parasitics of the routed design. Where setup or hold is missed, one round
+# of repair inserts or resizes cells, moves only those, and routes again only
+# the nets whose pins changed; otherwise the database passes unchanged.
+source [file dirname [info script]]/corners.tcl
+read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
+source [file dirname [info script]]/settings.tcl
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_BUILD)/$::env(FLOW_SPEF)
+}
+
+set report [open $reports/eco.txt w]
+puts $report "before the ECO, extracted parasitics"
+slack_table $report
+set missed 0
+foreach corner {slow fast} {
+  if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} {
+    set missed 1
+  }
+}
+if {!$missed} {
+  puts $report "nothing missed: the database passes unchanged"
+  close $report
+  write_db $::env(FLOW_BUILD)/9_eco.odb
+  exit
+}
+
+# Snapshot of every cell, so that new, resized and moved cells can be found.
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_pins {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+remove_fillers
+set before [snapshot]
+set pins_before [net_pins]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# Only new and resized cells move: the rest are locked while the rows are
+# legalized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set after [snapshot]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+# nets that gained or lost a pin, by a removed buffer too
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $report "[llength $changed] new or resized cells, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+write_db $::env(FLOW_BUILD)/9_eco.odb
+close $report

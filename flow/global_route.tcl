@@ -1,0 +1,49 @@
+# Global route on M2 to M7 after the clock trees, with setup and hold repair
+# on global-route parasitics at both corners.
+source [file dirname [info script]]/corners.tcl
+read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
+source [file dirname [info script]]/settings.tcl
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+# The port budgets refer to the mean clock arrival of the built trees.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "after global route"
+slack_table stdout
+
+# Repair on global-route parasitics. Hold keeps a margin of 15 ps, since
+# sign-off's extraction read hold a little worse than the estimates at the
+# clock-tree stage (run c1).
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 50
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing; it runs
+# so that a kit with rules would show them here.
+repair_antennas
+check_antennas -report_file $reports/grt_antennas.txt
+
+estimate_parasitics -global_routing
+global_connect
+write_db $::env(FLOW_BUILD)/7_grt.odb
+
+set report [open $reports/grt.txt w]
+slack_table $report
+cell_summary $report
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $reports/grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/grt_hold.txt
