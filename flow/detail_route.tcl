@@ -2,14 +2,15 @@
 # decap cells in every free site of the rows.
 source [file dirname [info script]]/libraries.tcl
 read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
+# M2 to M7 for signals, M4 to M7 for clocks
+source [file dirname [info script]]/settings.tcl
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 
 if {![grt::have_routes]} {
   error "$::env(FLOW_INPUT) holds no global route"
 }
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/route_drc.rpt -output_maze $::env(FLOW_BUILD)/logs/route_maze.log \
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(FLOW_BUILD)/logs/route_maze.log \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/route_antennas.txt
 

@@ -104,8 +104,7 @@ foreach net [dict values $touched] {
 }
 puts $report "[llength $changed] new or resized cells, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose

@@ -136,7 +136,7 @@ final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/7_grt.stamp: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON)
-$(FLOW_BUILD)/8_route.stamp: $(FLOW_BUILD)/7_grt.odb flow/detail_route.tcl flow/libraries.tcl
+$(FLOW_BUILD)/8_route.stamp: $(FLOW_BUILD)/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/8_route_spef.stamp: $(FLOW_BUILD)/8_route.odb flow/extract.tcl
 $(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl flow/corners.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/9_eco.odb flow/final.tcl flow/libraries.tcl

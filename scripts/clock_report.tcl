@@ -163,6 +163,57 @@ foreach {domain port} $sources {
   verdict [expr {$latest <= $insertion_limit}] [format "%s insertion %.1f ps (limit %s)" $label $latest $insertion_limit]
 }
 
+# DAC output registers
+# The 50 registers that drive the DAC ports form one group on the dac_clk
+# tree. The specification states no limit of its own for their spread, so it
+# is reported, and held only to the domain's skew limit.
+set group {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^dac[01]_} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set register ""
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      set register $inst
+      break
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  if {$register eq ""} {
+    verdict 0 "[$bterm getName]: no register behind the port"
+    continue
+  }
+  set arrival [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+  if {[string is double -strict $arrival] && $arrival > -1e6 && $arrival < 1e6} {
+    lappend group $arrival
+  }
+}
+if {[llength $group] != 50} {
+  verdict 0 "DAC output registers: [llength $group] of 50 have an arrival"
+} else {
+  set spread [expr {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group]}]
+  verdict [expr {$spread <= $skew_limit}] [format "dac_clk output registers %s %s: 50 registers, %.1f to %.1f ps, spread %.1f ps" \
+    $mode $corner [tcl::mathfunc::min {*}$group] [tcl::mathfunc::max {*}$group] $spread]
+}
+
 if {$failures} {
   puts "clock report: $failures failed"
   exit 1
