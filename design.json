@@ -106,7 +106,8 @@
       "+test=reset_apb",
       "+test=reset_dac",
       "+test=reset_adc",
-      "+test=scan"
+      "+test=scan",
+      "+test=scan_ordered"
     ]
   },
   "spec": "doc/specification.rst",

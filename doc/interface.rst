@@ -185,6 +185,8 @@ The tester must keep these rules:
 * ``scan_en`` and ``scan_mode`` change only while ``scan_clk`` is low.
 * No ``scan_clk`` rising edge comes within 40 ns after a change of ``scan_en`` or ``scan_mode``.
 * In capture, ``scan_en`` stays 0 for at least 60 ns.
+* From func, ``scan_mode`` rises first with ``scan_en`` at 0, and ``scan_en`` follows at least 50 ns later.
+  Each controller passes up to three more functional edges after ``scan_mode`` rises, and these must find ``scan_en`` still 0 at every scan flip-flop.
 * ``dac_clk`` and ``adc_clk`` run throughout a test, and a test starts in func with each of them having run for at least eight cycles,
   because each controller closes its functional side, and counts its capture pulses, on its functional clock.
 

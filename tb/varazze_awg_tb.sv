@@ -988,6 +988,7 @@ module varazze_awg_tb;
       "reset_dac": test_reset_dac();
       "reset_adc": test_reset_adc();
       "scan": test_scan();
+      "scan_ordered": test_scan_ordered();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_on = 0;

@@ -205,7 +205,7 @@
     read_wide(PLAN + 14'(32 * 2), 8, staged);
     for (int l = 0; l < 4; l++)
       word[l] = staged[l];
-    word[3] = 32'h0BAD_F00D;
+    word[3] = 32'h2468_ACE0;
     write_ok(SEG1 + 14'(16 * 9) + 12, word[3]);
     read_wide(SEG1 + 14'(16 * 9), 4, word);
 
@@ -1402,4 +1402,140 @@
     write_ok(PILOT_FREQ + 4, 32'h1234_5678);
     read_expect(PILOT_FREQ + 4, 32'h1234_5678);
     read_expect(EST_CTRL, 0);
+  endtask
+
+  // scan entry with scan_mode ahead of scan_en
+  task automatic test_scan_ordered();
+    int origin [2];
+    int first;
+    int count;
+    real mode_at;
+    real shift_at;
+    real capture_at;
+    real opened_at;
+
+    reset_all();
+    write_ok(PILOT_FREQ, 32'h4000_0000);
+    write_ok(PILOT_FREQ + 4, 32'h2468_ACE0);
+    write_ok(PILOT_FREQ + 8, 32'h4000_0000);
+    write_ok(PILOT_EN, 32'h5);
+    write_ok(BIN_COEF, 32'h0ABC_0123);
+    write_ok(BIN_REF + 12, 32'h0000_9876);
+    write_ok(MAG_MIN + 4, 32'h0000_4321);
+    write_ok(GAIN, 32'h1357_2468);
+    repeat (20) @(posedge dac_clk);
+
+    // func: one step a dac_clk cycle
+    scan_watch = 1;
+    repeat (40) @(posedge dac_clk);
+    @(negedge dac_clk);
+    if (scan_changes < 39)
+      fail($sformatf("%0d output changes in 40 func cycles", scan_changes));
+    for (int band = 0; band < 2; band++)
+      origin[band] = quarter_index(scan_change_i[band][0], scan_change_q[band][0]) + 3;
+
+    // scan_mode alone stops the functional clocks with scan_en still 0, so their last edges
+    // capture functional data even where every flop is a scan flop
+    wait (scan_clk == 1'b0);
+    #3.0;
+    mode_at = $realtime;
+    scan_mode = 1;
+    #(SCAN_SETTLE_NS);
+    scan_count_from(mode_at, first, count);
+    if (count == 0 || count > 4)
+      fail($sformatf("%0d output changes after scan_mode rose instead of 1 to 4", count));
+    else
+      note($sformatf("%0d functional steps after scan_mode rose, the last %0.3f ns after it",
+                     count, scan_change_ns[(scan_changes - 1) % 64] - mode_at));
+    if (scan_changes > 0 && scan_change_ns[(scan_changes - 1) % 64] - mode_at > 8.0 * dac_period)
+      fail("functional clock still running 8 ns after scan_mode rose");
+    check_quarter_steps(0, scan_changes - 1, origin, "in func and as the clock stops");
+    for (int band = 0; band < 2; band++)
+      origin[band] = quarter_index(scan_change_i[band][(scan_changes - 1) % 64], scan_change_q[band][(scan_changes - 1) % 64]);
+
+    // shift with scan_clk held low
+    wait (scan_clk == 1'b0);
+    #3.0;
+    shift_at = $realtime;
+    scan_en = 1;
+    #(2.0 * SCAN_SETTLE_NS);
+    scan_count_from(shift_at, first, count);
+    if (count != 0)
+      fail($sformatf("%0d output changes after scan_en rose", count));
+
+    // capture: two pulses at the dac_clk period after the wait
+    capture_at = $realtime;
+    scan_en = 0;
+    #40.0;
+    scan_clock_on = 1;
+    #60.0;
+    scan_clock_on = 0;
+    #(SCAN_SETTLE_NS);
+    scan_count_from(capture_at, first, count);
+    if (count != 2) begin
+      fail($sformatf("%0d output changes in capture instead of 2", count));
+    end else begin
+      note($sformatf("capture pulses %0.3f ns and %0.3f ns after scan_en fell",
+                     scan_change_ns[first % 64] - capture_at, scan_change_ns[(first + 1) % 64] - capture_at));
+      if (scan_change_ns[first % 64] - capture_at < 16.0)
+        fail("first capture pulse within 16 ns of the fall of scan_en");
+      if (scan_change_ns[first % 64] - capture_at > 16.0 + 6.0 * dac_period)
+        fail("first capture pulse more than 6 dac_clk cycles late");
+      if (scan_change_ns[(first + 1) % 64] - scan_change_ns[first % 64] > 1.01 * dac_period ||
+          scan_change_ns[(first + 1) % 64] - scan_change_ns[first % 64] < 0.99 * dac_period)
+        fail("capture pulses not one dac_clk period apart");
+      check_quarter_steps(first, first + 1, origin, "in capture");
+    end
+
+    // a second shift and capture
+    wait (scan_clk == 1'b0);
+    #3.0;
+    scan_en = 1;
+    #(SCAN_SETTLE_NS);
+    scan_count_from(capture_at, first, count);
+    if (count != 2)
+      fail("outputs changed in the second shift");
+    for (int band = 0; band < 2; band++)
+      origin[band] = quarter_index(scan_change_i[band][(scan_changes - 1) % 64], scan_change_q[band][(scan_changes - 1) % 64]);
+    capture_at = $realtime;
+    scan_en = 0;
+    #100.0;
+    scan_count_from(capture_at, first, count);
+    if (count != 2)
+      fail($sformatf("%0d output changes in the second capture instead of 2", count));
+    else
+      check_quarter_steps(first, first + 1, origin, "in the second capture");
+
+    // back to func
+    for (int band = 0; band < 2; band++)
+      origin[band] = quarter_index(scan_change_i[band][(scan_changes - 1) % 64], scan_change_q[band][(scan_changes - 1) % 64]);
+    opened_at = $realtime;
+    scan_mode = 0;
+    #(SCAN_SETTLE_NS);
+    scan_count_from(opened_at, first, count);
+    if (count == 0)
+      fail("no output change after the return to func");
+    else begin
+      if (scan_change_ns[first % 64] - opened_at > 8.0 * dac_period)
+        fail("functional clock back more than 8 cycles after scan_mode fell");
+      check_quarter_steps(first, scan_changes - 1, origin, "after the return to func");
+    end
+    scan_watch = 0;
+
+    // configuration of both fast domains kept
+    read_expect(ID, 32'h5641_5747);
+    read_expect(STATUS, 0);
+    read_expect(PILOT_EN, 32'h5);
+    read_expect(PILOT_FREQ, 32'h4000_0000);
+    read_expect(PILOT_FREQ + 4, 32'h2468_ACE0);
+    read_expect(PILOT_FREQ + 8, 32'h4000_0000);
+    read_expect(PILOT_FREQ + 12, 0);
+    read_expect(EST_CTRL, 0);
+    read_expect(TRK_CTRL, 0);
+    read_expect(BIN_COEF, 32'h0ABC_0123);
+    read_expect(BIN_REF + 12, 32'h0000_9876);
+    read_expect(MAG_MIN + 4, 32'h0000_4321);
+    read_expect(GAIN, 32'h1357_2468);
+    write_ok(PILOT_FREQ + 4, 32'h1234_5678);
+    read_expect(PILOT_FREQ + 4, 32'h1234_5678);
   endtask
