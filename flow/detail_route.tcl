@@ -1,5 +1,4 @@
-# Detailed route on M2 to M7 from the global route's guides, then filler and
-# decap cells in every free site of the rows.
+# Detailed route on M2 to M7 from the global route's guides.
 source [file dirname [info script]]/libraries.tcl
 read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
 # M2 to M7 for signals, M4 to M7 for clocks
@@ -12,13 +11,9 @@ if {![grt::have_routes]} {
 }
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(FLOW_BUILD)/logs/route_maze.log \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+# Saved at once, so that a failure below loses no routing.
+write_db $::env(FLOW_BUILD)/8_route.partial.odb
 check_antennas -report_file $reports/route_antennas.txt
-
-# Fill: decap where it fits, filler elsewhere, all RVT.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
 
 # Every signal net must be routed.
 set unrouted {}
@@ -33,4 +28,6 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   error "[llength $unrouted] nets have no wire, first [lindex $unrouted 0]"
 }
+global_connect
 write_db $::env(FLOW_BUILD)/8_route.odb
+file delete $::env(FLOW_BUILD)/8_route.partial.odb

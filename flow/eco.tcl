@@ -1,7 +1,8 @@
-# ECO on the routed database. Timing is read at both corners on the extracted
-# parasitics of the routed design. Where setup or hold is missed, one round
-# of repair inserts or resizes cells, moves only those, and routes again only
-# the nets whose pins changed; otherwise the database passes unchanged.
+# ECO on the routed database, with timing at both corners on the extracted
+# parasitics of the routed design. Where setup, hold, slew or capacitance is
+# missed, or a controller's registers lack their clock buffer, one round
+# repairs them, moves only new and resized cells, and routes again only the
+# nets whose pins changed; otherwise the database passes unchanged.
 source [file dirname [info script]]/corners.tcl
 read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
 source [file dirname [info script]]/settings.tcl
@@ -17,18 +18,32 @@ foreach corner {slow fast} {
 set report [open $reports/eco.txt w]
 puts $report "before the ECO, extracted parasitics"
 slack_table $report
-set missed 0
+set missed {}
 foreach corner {slow fast} {
-  if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} {
-    set missed 1
+  if {[sta::worst_slack -corner $corner -max] < 0} {
+    lappend missed setup
+  }
+  if {[sta::worst_slack -corner $corner -min] < 0} {
+    lappend missed hold
   }
 }
-if {!$missed} {
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+if {[regexp {VIOLATED} [utl::teeStringEnd]]} {
+  lappend missed electrical
+}
+foreach unit {occ_dac occ_adc} {
+  if {[$block findInst clock_local_$unit] eq "NULL"} {
+    lappend missed controller_clocks
+  }
+}
+if {![llength $missed]} {
   puts $report "nothing missed: the database passes unchanged"
   close $report
   write_db $::env(FLOW_BUILD)/9_eco.odb
   exit
 }
+puts $report "missed: [lsort -unique $missed]"
 
 # Snapshot of every cell, so that new, resized and moved cells can be found.
 proc snapshot {} {
@@ -58,7 +73,16 @@ remove_fillers
 set before [snapshot]
 set pins_before [net_pins]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+
+source [file dirname [info script]]/controller_clocks.tcl
+buffer_controller_clocks $report
+
+# Slew is repaired with a margin, since sign-off's parasitics read up to 4%
+# over the fast corner's limit where these read under it (run r1).
+repair_design -slew_margin 10 -cap_margin 10
+if {"setup" in $missed} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
 # Only new and resized cells move: the rest are locked while the rows are
@@ -103,10 +127,12 @@ foreach net [dict values $touched] {
   }
 }
 puts $report "[llength $changed] new or resized cells, [dict size $touched] nets routed again"
+puts $report "after the edits, before routing"
+slack_table $report
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+source [file dirname [info script]]/fill_rows.tcl
+fill_rows
 check_placement -verbose
 global_connect
 write_db $::env(FLOW_BUILD)/9_eco.odb

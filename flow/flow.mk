@@ -127,18 +127,20 @@ clock-check-cases: $(FLOW_BUILD)/6_cts.odb
 	@echo "clock_bad: every expected failure was caught"
 
 # routing, the ECO stage and the sign-off views
-.PHONY: grt route eco final gds
+.PHONY: grt route fill eco final gds
 
 grt: $(FLOW_BUILD)/7_grt.odb
 route: $(FLOW_BUILD)/8_route.odb
+fill: $(FLOW_BUILD)/8_fill.odb
 eco: $(FLOW_BUILD)/9_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/7_grt.stamp: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/7_grt.stamp: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl flow/controller_clocks.tcl flow/corners.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/8_route.stamp: $(FLOW_BUILD)/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
-$(FLOW_BUILD)/8_route_spef.stamp: $(FLOW_BUILD)/8_route.odb flow/extract.tcl
-$(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/8_fill.stamp: $(FLOW_BUILD)/8_route.odb flow/fill.tcl flow/fill_rows.tcl flow/libraries.tcl
+$(FLOW_BUILD)/8_fill_spef.stamp: $(FLOW_BUILD)/8_fill.odb flow/extract.tcl
+$(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/8_fill.odb $(FLOW_BUILD)/8_fill.spef flow/eco.tcl flow/controller_clocks.tcl flow/fill_rows.tcl flow/corners.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/9_eco.odb flow/final.tcl flow/libraries.tcl
 $(FLOW_BUILD)/6_final_spef.stamp: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
 $(FLOW_BUILD)/6_final_gds.stamp: $(FLOW_BUILD)/6_final.odb flow/config.mk
@@ -151,12 +153,16 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.stamp
 	FLOW_INPUT=7_grt.odb $(OPENROAD_RUN) flow/detail_route.tcl > $(FLOW_BUILD)/logs/8_route.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/8_route.log; exit 1; }
 
-$(FLOW_BUILD)/8_route.spef: $(FLOW_BUILD)/8_route_spef.stamp
-	FLOW_INPUT=8_route.odb FLOW_SPEF=8_route.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/8_extract.log 2>&1 \
+$(FLOW_BUILD)/8_fill.odb: $(FLOW_BUILD)/8_fill.stamp
+	FLOW_INPUT=8_route.odb $(OPENROAD_RUN) flow/fill.tcl > $(FLOW_BUILD)/logs/8_fill.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/8_fill.log; exit 1; }
+
+$(FLOW_BUILD)/8_fill.spef: $(FLOW_BUILD)/8_fill_spef.stamp
+	FLOW_INPUT=8_fill.odb FLOW_SPEF=8_fill.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/8_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/8_extract.log; exit 1; }
 
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.stamp
-	FLOW_INPUT=8_route.odb FLOW_SPEF=8_route.spef $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco.log 2>&1 \
+	FLOW_INPUT=8_fill.odb FLOW_SPEF=8_fill.spef $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/9_eco.log; exit 1; }
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp

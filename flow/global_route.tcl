@@ -11,16 +11,22 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+source [file dirname [info script]]/controller_clocks.tcl
+buffer_controller_clocks stdout
+detailed_placement
+
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "after global route"
 slack_table stdout
 
-# Repair on global-route parasitics. Hold keeps a margin of 15 ps, since
-# sign-off's extraction read hold a little worse than the estimates at the
-# clock-tree stage (run c1).
-repair_design
+# Repair on global-route parasitics. Slew and capacitance keep a margin of
+# 10%, since sign-off's parasitics read a 122-pin net 4% over the fast
+# corner's slew limit where these read under it (run r1). Hold keeps a margin
+# of 15 ps, since sign-off's extraction read hold a little worse than the
+# estimates at the clock-tree stage (run c1).
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

@@ -122,6 +122,9 @@ set_propagated_clock [all_clocks]
 # estimated.
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  # arrivals read by get_property crash on a timing graph that read_spef
+  # alone leaves unbuilt
+  report_worst_slack -max
 } else {
   estimate_parasitics -placement
 }
