@@ -381,6 +381,13 @@ The plan's estimate gave H = 123.6 um (198 by 124 um). The synthesized area give
 makes the die 245.4 um by 153.4 um with a keep-out of 51.0 um on a side, including a margin of four rows (1.08 um) around the core.
 The outline is fixed at RTL freeze from the routed cell area of the first full pass.
 
+The routed design of run r2 has 12,630 um2 of standard cells (taps, buffers and clock cells included, fill and decap left out)
+and 5,155 um2 of macros, 51.9% of the first outline's core less keep-out. At 53% the core less keep-out must be 33,557 um2.
+With the core inset by 1.08 um on every side and the keep-out's side a third of the die height H, that area is
+(1.6 - 1/9) H squared - (5.2 - 2/3) 1.08 H + 3 (1.08) squared, which gives H = 151.74 um once the core height is rounded to whole rows.
+The outline at RTL freeze is therefore 242.784 um by 151.740 um (1.6:1), a die area of 36,840 um2, with a keep-out of about 50.5 um on a side.
+``scripts/outline.tcl`` computes it from a routed database, and ``DIE_HEIGHT=151.74`` sets it in ``flow/floorplan.tcl``.
+
 PLL keep-out
 ~~~~~~~~~~~~
 
@@ -466,7 +473,9 @@ It was first placed at the ``adc_clk`` pin on the east edge, but the domain's re
 so in shift ``scan_clk`` had to come about 200 um from its pin to the controller before a tree that already spanned the die,
 and shift insertion came to 431 ps against 350 (run c1).
 At the branch point both trunks feed the same tree: ``adc_clk`` comes about 100 um from its pin and ``scan_clk`` about 120 um from its pin,
-each buffered about every 50 um with the ``dac_clk`` trunk's non-default rule.
+each with two buffers on the ``dac_clk`` trunk's non-default rule.
+The registers inside each controller hang on the end of its trunk, so they get a clock buffer of their own among them,
+which keeps their clock slew within 60 ps at the typical corner.
 Memory clock pins are balanced with the registers that talk to them.
 
 Size

@@ -54,7 +54,10 @@ Diagnosis and fixes
   still passes then shift the chains. The new run ``scan_ordered`` follows the tester rule that the interface manual now states, and passes on both netlists.
   ``scan`` stays in the bench as a listed miss.
 - The drop is highest at the SRAMs along the north edge and in the strip above the keep-out. The assumed bump rows are at y = 12, 62 and 112 um,
-  about 40 um from the north edge, and no ``VSS`` bump stands east of x = 157.7 um, 82 um from ``u_cap_ram1``. The grid was not changed in this pass.
+  about 40 um from the north edge, and no ``VSS`` bump stands east of x = 157.7 um, 82 um from ``u_cap_ram1``. Each bump is also fed as a single point
+on its strap. A trial run of ``power`` and ``ir`` that fed each bump as five points along 16 um of its strap, as a pad would, read 3.76% and 4.54%:
+the bump model accounts for part of the drop, and the coverage of the north edge and the east strip for the rest. Neither the grid nor the bump
+assumption was changed in this pass.
 
 The ECO stage was also tried on this database with those two fixes forced in. Its detailed route stopped at once with
 ``DRT-1231 Pin u_plan_ram.rdata_q\[205\]$_DFFE_PP_/SE does not have access point``, a net that the ECO had not touched, so the fixes went into the

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full design at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the SDC's uncertainties. Placed figures use placement parasitics and ideal clocks.
-Run c1 has the first clock trees; DRC and routed figures come with detailed routing, which has not been run yet.
+Run c1 has the first clock trees, and runs r1 and r2 are routed, with slack from the sign-off command on extracted parasitics
+over every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,21 @@ Run c1 has the first clock trees; DRC and routed figures come with detailed rout
      - not run
      - 
      - two buffers a trunk, OR2x6 at the adc root; adc_clk shift insertion 341.3 ps, every clock item passes (`c3-adc-controller.rst`)
+   * - r1
+     - GDS, full sign-off
+     - +21.9 (sign-off, all modes)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,512
+     - first routed design; sign-off fails on structure, electrical, clocks, gatesim and IR drop (`r1-routed.rst`)
+   * - r2
+     - GDS, full sign-off
+     - +14.5 (sign-off, all modes)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,514
+     - controller clock buffers and slew margin; first ECO (one hold buffer); SIGNOFF OPEN on gatesim and IR drop (`r2-signoff.rst`)
