@@ -81,6 +81,11 @@ A proposal to clock the APB domain in capture from a one-pulse gate on ``apb_clk
 With the scan-side gate driven straight from ``scan_en`` (R2), the tester's ``scan_clk`` pulses in capture no longer reach the fast domains,
 so the APB domain keeps ``scan_clk`` in capture.
 
+On the routed design of run r2, the fixes of R3 and R8 read as follows. The ``dac_clk`` insertion is at most 285.8 ps in func and 269.2 ps in shift
+at the slow corner. R3 left ``adc_clk`` in shift out, and its controller at the pin gave 430.8 ps at the clock-tree stage (run c1), so that controller
+was moved to the branch point of its own tree as well, and reads 329.3 ps. Utilization is 51.9% on the first outline, and the outline at RTL freeze is
+derived in the specification (Outline).
+
 Second review of the plan
 -------------------------
 
