@@ -44,7 +44,7 @@ is 242.784 x 151.740 um, 36,840 um2 (specification, Outline); the layout still u
 
 Runs are listed in `runs/runs.rst`, with a record of each in `runs/`. Run r2 is the flow of commit `e366f44` at 8 threads, from global route on
 after the clock trees of run c3, then `signoff run` and the own checks of `make own-checks`; its figures are in `runs/r2-signoff.rst`.
-CI (`bash .ci/run`) passed on a clean clone of `e366f44` with an empty HOME (7 passed, 0 failed).
+CI (`bash .ci/run`) passed on clean clones of `e366f44` and `d651c96` with an empty HOME (7 passed, 0 failed each).
 `make signoff` has not yet been run as one command from a clean checkout: its parts ran from an empty build folder as `make cts` (runs c2 and c3)
 and `make gds` (run r2), with the sign-off run and the own checks started by hand on the result.
 
