@@ -69,3 +69,7 @@ fakeram7_256x32 = 1.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 36850
