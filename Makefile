@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/varazze_awg.toml
 FLOW_THREADS ?= $(THREADS)
 
 -include flow/flow.mk
+-include handoff/handoff.mk
 
 .PHONY: all cases rtl-lint bench mutants function occ fourstate scan-sim ci signoff
 
@@ -21,6 +22,7 @@ rtl-lint:
 	  $$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  $$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
 	  $$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  $$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	  2> build/lint/lint.log; tail -5 build/lint/lint.log
 
 bench:
@@ -47,8 +49,9 @@ ci:
 	bash .ci/checks
 
 # The whole sign-off: every stage from the RTL to GDS, the sign-off command on
-# the routed design, then the project's own checks on the same database. Each
-# part runs even when an earlier one fails, and the target fails if any did.
+# the routed design, the project's own checks on the same database, then the
+# hand-off views and their checks. Each part runs even when an earlier one
+# fails, and the target fails if any did.
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
 
@@ -56,6 +59,8 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-check || status=1; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo some part FAILED)"; \
 	exit $$status
 
 .PHONY: own-checks

@@ -51,6 +51,17 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 4000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# shift enables
+# functional_stopped reaches the SE pins only in shift, where the tester leaves 40 ns after a change of scan_en
+# before the next scan_clk edge. The flow bounds the path at 5 ns, as the shift constraints do.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks dac_clk] -through [get_pins u_occ_dac.u_shift_and/Y]
+# The shift enable falls with scan_en, before functional_stopped can fall, so no hold requirement comes from dac_clk.
+set_false_path -hold -from [get_clocks dac_clk] -through [get_pins u_occ_dac.u_shift_and/Y]
+# The adc controller's shift enable is bounded the same way.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks adc_clk] -through [get_pins u_occ_adc.u_shift_and/Y]
+# As for the dac controller, it falls with scan_en.
+set_false_path -hold -from [get_clocks adc_clk] -through [get_pins u_occ_adc.u_shift_and/Y]
+
 # crossings
 set apb_data_pins [get_pins -of_objects $apb_domain -filter "lib_pin_name == D"]
 set dac_data_pins [get_pins -of_objects $dac_domain -filter "lib_pin_name == D"]

@@ -58,6 +58,17 @@ set_max_delay 2000 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_pin
 # As for the dac controller, the enable is settled long before the next scan_clk edge.
 set_false_path -hold -from [get_clocks adc_clk] -to [get_pins u_occ_adc.u_scan_gate.u_icg/ENA]
 
+# shift enables
+# Each controller raises the shift enable of its flops once functional_stopped is set, a few functional cycles
+# after scan_en rises, and the tester leaves 40 ns before the next scan_clk edge. The path is bounded at 5 ns.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks dac_clk] -through [get_pins u_occ_dac.u_shift_and/Y]
+# The shift enable falls with scan_en, before functional_stopped can fall, so no hold requirement comes from dac_clk.
+set_false_path -hold -from [get_clocks dac_clk] -through [get_pins u_occ_dac.u_shift_and/Y]
+# The adc controller's shift enable is bounded the same way.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks adc_clk] -through [get_pins u_occ_adc.u_shift_and/Y]
+# As for the dac controller, it falls with scan_en.
+set_false_path -hold -from [get_clocks adc_clk] -through [get_pins u_occ_adc.u_shift_and/Y]
+
 # crossings
 set apb_data_pins [get_pins -of_objects $apb_domain -filter "lib_pin_name == D"]
 set dac_data_pins [get_pins -of_objects $dac_domain -filter "lib_pin_name == D"]

@@ -5,7 +5,8 @@ module clock_controller #(
   input  scan_clk,
   input  scan_mode,
   input  scan_en,
-  output clk_out
+  output clk_out,
+  output scan_shift
 );
 
   localparam COUNT_WIDTH = (WAIT_CYCLES <= 4)   ? 2 :
@@ -96,6 +97,18 @@ module clock_controller #(
 
   // scan side opens only after the last functional pulse has ended
   assign scan_enable = scan_mode & scan_en & functional_stopped;
+
+  // shift enable of the domain's scan flops
+  // It rises only once the functional clock has stopped, so that the edges that the controller still passes after
+  // a joint rise of scan_mode and scan_en capture instead of shift. The flow connects the SE pins to this cell,
+  // which has no load in the RTL and is kept for that.
+  (* keep *)
+  AND3x2_ASAP7_75t_R u_shift_and (
+    .A(scan_mode),
+    .B(scan_en),
+    .C(functional_stopped),
+    .Y(scan_shift)
+  );
 
   clock_gate u_functional_gate (
     .clk        (func_clk),

@@ -31,6 +31,9 @@ module varazze_awg #(
 
   wire clk_dac;
   wire clk_adc;
+  // shift enables of the dac and adc scan flops, connected by the flow
+  (* keep *) wire dac_scan_shift;
+  (* keep *) wire adc_scan_shift;
   wire clk_apb;
   wire rst_dac;
   wire rst_adc;
@@ -95,7 +98,8 @@ module varazze_awg #(
     .scan_clk (scan_clk),
     .scan_mode(scan_mode),
     .scan_en  (scan_en),
-    .clk_out  (clk_dac)
+    .clk_out  (clk_dac),
+    .scan_shift(dac_scan_shift)
   );
 
   clock_controller #(
@@ -105,7 +109,8 @@ module varazze_awg #(
     .scan_clk (scan_clk),
     .scan_mode(scan_mode),
     .scan_en  (scan_en),
-    .clk_out  (clk_adc)
+    .clk_out  (clk_adc),
+    .scan_shift(adc_scan_shift)
   );
 
   clock_mux u_apb_clk_mux (
