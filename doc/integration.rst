@@ -142,45 +142,36 @@ Supply and bumps
 ----------------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``.
-Its mesh runs on M8 (horizontal) and M9 (vertical), and the chip top connects to it on M9 through bumps.
-The IR analysis feeds each rail at stated bump positions on its M9 straps, not along whole straps,
-and the block's drop target (specification, Targets) is counted from these points.
+Its mesh runs on M8 (horizontal, a strap pair every 5.4 um) and M9 (vertical, a strap pair every 10.8 um),
+and the chip top connects to it on M9 through bumps. M8 and M9 carry no signals.
+The IR analysis feeds each rail at the bump sites below, each as one point on the M9 strap of its rail under the bump's pad,
+never along whole straps, and the block's drop target (specification, Targets) is counted from these points.
 The drop between the chip's supply and the bumps adds to the block's own, so the chip top must keep it within the share of the chip's budget that the block does not use.
 
-The bump pitch is to be set with the chip top. Until then the analysis assumes the positions below,
-a pitch of 50 um on each rail with the two rails interleaved 25 um apart.
-These figures are an assumption, not a decision of the chip top.
-Positions are from the south-west corner of the first outline, and they move with the outline fixed at RTL freeze.
+The block requires this bump array from the chip top:
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Columns x (um)
-     - Rows y (um)
-   * - ``VDD``
-     - 24, 74, 124, 174
-     - 12, 62, 112
-   * - ``VSS``
-     - 49, 99, 149
-     - 12, 62, 112
+   * - Item
+     - Requirement
+   * - grid
+     - square, 40 um pitch, centred on the die: columns at x = 1.392 + 40 i um (i = 0 to 6), rows at y = 15.870 + 40 j um (j = 0 to 3)
+   * - rails
+     - alternate along every row and column: ``VDD`` where i + j is even, ``VSS`` where it is odd
+   * - pad
+     - 20 um across, on the block's M9 straps of its rail
+   * - keep-out
+     - the two sites over the PLL keep-out, (201.392, 15.870) and (241.392, 15.870), belong to the PLL and are not counted
+   * - count
+     - 13 ``VDD`` and 13 ``VSS`` sites serve the block
 
-No bump is placed over the keep-out, which starts at x = 194.3 um, so every site above stands.
-The M9 straps of a rail are 21.6 um apart, so the columns above do not all lie on a strap of their rail.
-The analysis moves each column onto the nearest M9 strap of its rail, by at most 8.7 um:
+Each rail then has a bump in every row and every column of the array, so no point of the die is more than 20 um (half a pitch)
+from a bump row and a bump column of each rail. The nearest bumps of one rail are 56.6 um apart.
+The pitch was 50 um on each rail with the rails interleaved 25 um apart before the outline was fixed. On a die 242.8 um wide
+that arrangement leaves one rail's outer column 33.9 um from an edge, which is more than half its pitch, so it was replaced by this one.
+The figures are a requirement of the block. The chip top may use a finer array, which only lowers the drop.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Feed columns x (um)
-     - Rows y (um)
-   * - ``VDD``
-     - 31.28, 74.48, 117.68, 182.48
-     - 12, 62, 112
-   * - ``VSS``
-     - 49.68, 92.88, 157.68
-     - 12, 62, 112
-
+The analysis moves each site in x onto the centre line of the nearest M9 strap of its rail, by at most 8.3 um (inside the pad).
 ``scripts/bump_sources.tcl`` (``make bump-sources``) computes these feed points from the power grid and prints them as the
 sign-off configuration's ``[power]`` sources.

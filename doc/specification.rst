@@ -386,7 +386,8 @@ and 5,155 um2 of macros, 51.9% of the first outline's core less keep-out. At 53%
 With the core inset by 1.08 um on every side and the keep-out's side a third of the die height H, that area is
 (1.6 - 1/9) H squared - (5.2 - 2/3) 1.08 H + 3 (1.08) squared, which gives H = 151.74 um once the core height is rounded to whole rows.
 The outline at RTL freeze is therefore 242.784 um by 151.740 um (1.6:1), a die area of 36,840 um2, with a keep-out of about 50.5 um on a side.
-``scripts/outline.tcl`` computes it from a routed database, and ``DIE_HEIGHT=151.74`` sets it in ``flow/floorplan.tcl``.
+``scripts/outline.tcl`` computes it from a routed database. ``flow/floorplan.tcl`` sets the die height to 151.74 um, and every
+macro position, the keep-out, the centre column and the pins follow from it. The die area is a locked goal (at most 36,850 um2).
 
 PLL keep-out
 ~~~~~~~~~~~~
@@ -502,7 +503,15 @@ Size
 Each further symmetric tap pair adds about 3,600 cells a band, so 3 taps give about 43,600 cells and 7 taps about 58,000.
 ``FIR_TAPS`` is set at the first synthesis to the value that comes nearest 50,000 cells, and it must stay odd and between 3 and 7.
 The throughput does not depend on it.
-Logic cells are LVT and RVT. Clock buffers and controller gates are SLVT.
+
+The estimate above was about half the measured size. With ``FIR_TAPS`` at 3, the value nearest 50,000, the design synthesized to
+84,553 cells with the first synthesis settings (run s1) and 96,696 with the settings of the trial netlist (run p5), and about 103,000 cells
+were placed and routed (run r2). Each band takes about 27,000 cells and the estimator about 21,000, most of it in the pipelined CORDIC
+and the tracking pipeline, which the 30-cycle tracking latency needs. Each further tap pair measured about 3,500 cells a band (runs p1 and s1).
+The planned size is therefore corrected to about 100,000 cells at ``FIR_TAPS`` 3, which is the figure that the limit ``cells`` states.
+``FIR_TAPS`` stays at 3, and no function is padded or cut.
+
+Logic cells are LVT and RVT, with SLVT allowed where timing needs it. Clock buffers and controller gates are SLVT, and SLVT stays at most 35% of cells.
 
 Targets
 -------

@@ -40,23 +40,12 @@ foreach inst [$block getInsts] {
 puts [format "netlist cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # outline
-# The die is 1.6 times as wide as it is high. Cells with 15% growth and the
-# macros fill 53% of the core less the keep-out, whose side is a third of the
-# die height. The core is inset by four rows (20 sites), which gives
-# (1.6 - 1/9) H^2 - (5.2 - 2/3) m H + 3 m^2 = area / 0.53.
-# DIE_HEIGHT fixes the outline instead, once the routed area is known.
+# The outline was fixed at RTL freeze from the routed area of run r2, sized
+# for 53% utilization at 1.6:1. The core is inset by four rows (20 sites).
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
-if {[info exists ::env(DIE_HEIGHT)]} {
-  set die_height $::env(DIE_HEIGHT)
-} else {
-  set target [expr {(1.15 * $cell_area + $macro_area) / 0.53}]
-  set a [expr {1.6 - 1.0 / 9}]
-  set b [expr {-(5.2 - 2.0 / 3) * $margin}]
-  set c [expr {3 * $margin * $margin - $target}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-}
+set die_height 151.74
 set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {round((1.6 * $die_height - 2 * $margin) / $site_width) * $site_width}]

@@ -41,7 +41,7 @@ $(FLOW_BUILD)/1_synth.stamp: flow/config.mk $(FLOW_RTL) $(FLOW_CONSTRAINTS)
 $(FLOW_BUILD)/2_floorplan.stamp: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/3_pdn.stamp: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/4_scan.stamp: $(FLOW_BUILD)/3_pdn.odb flow/scan.tcl flow/open.tcl $(FLOW_COMMON)
-$(FLOW_BUILD)/5_1_global.stamp: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/open.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/5_1_global.stamp: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/check_macros.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/5_place.stamp: $(FLOW_BUILD)/5_1_global.odb flow/place.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/5_place.odb flow/report_place.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/6_cts.stamp: $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
@@ -99,6 +99,17 @@ flow-check-cases: $(FLOW_BUILD)/5_1_global.odb
 	while read -r line; do grep -qF -- "$$line" $(FLOW_BUILD)/logs/check_floorplan_bad.log \
 	  || { echo "not caught: $$line"; exit 1; }; done < tests/cases/floorplan_bad.expect
 	@echo "floorplan_bad: every expected failure was caught"
+
+# the macro check of global placement, with one macro made illegal at a time
+.PHONY: macro-check-cases
+
+MACRO_CASE_DB ?= $(FLOW_BUILD)/5_1_global.odb
+
+macro-check-cases: $(MACRO_CASE_DB)
+	@mkdir -p $(FLOW_BUILD)/logs
+	MACRO_CASE_DB=$(MACRO_CASE_DB) openroad -exit -no_init tests/cases/macro_bad.tcl > $(FLOW_BUILD)/logs/macro_bad.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/logs/macro_bad.log; exit 1; }
+	tail -4 $(FLOW_BUILD)/logs/macro_bad.log
 
 # skew and insertion of the fast domains at both corners, and a database with
 # one slow leaf buffer that the check must turn down

@@ -9,7 +9,11 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 0 $library/$cell/$pin
 }
 
-global_placement -timing_driven -density 0.6
+# The target density equals the utilization, so every bin gets the same share
+# of cells and of power. At 0.6 the placement left dense clusters and empty
+# voids (run p5); the uniform target gained 6 ps on dac_clk at placement and
+# lowered the cells' drop, for 12% more wire (run p6).
+global_placement -timing_driven -density uniform
 
 # The clock controllers' cells go to the places that the floorplan chose for
 # them. Detailed placement puts them on legal sites.
@@ -227,31 +231,7 @@ if {[regexp {Warning|WARNING} $log]} {
 }
 check_setup -verbose -no_input_delay -multiple_clock -loops -generated_clocks
 
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
-      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "macro [$inst getName] is not fixed inside the core"
-  }
-  if {[$inst getOrient] ni {R0 MY}} {
-    error "macro [$inst getName] has orientation [$inst getOrient]"
-  }
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
-        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      error "macros [$inst getName] and [$other getName] overlap"
-    }
-  }
-}
+source [file dirname [info script]]/check_macros.tcl
 
 # Cells are not on their rows yet, so the grid is checked as a floorplan and
 # every supply pin by its net.

@@ -48,17 +48,19 @@ foreach bterm [$block getBTerms] {
 
 # core grid
 # The M1 and M2 rails are thin, so the M5 and M6 pitches are set by the
-# static drop. Routing uses little of either layer. An estimate on the placed
-# block (23 mW, bumps every 50 um) gave 1.3% on VDD and 2.0% on VSS at these
-# pitches, and 2.7% and 2.8% at 5.4 and 10.8 um.
+# static drop. Routing uses little of either layer. M8 and M9 carry no
+# signals, so they are made dense: with M8 every 21.6 um the north-edge
+# memories drew their current through 10 um of a single M7 strap, and the
+# drop at u_seq_ram read 5.5% (run r2). At 5.4 um on M8 and 10.8 um on M9 an
+# estimate on run r2's placement read 2.3% there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
