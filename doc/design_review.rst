@@ -134,4 +134,39 @@ Second review of the plan
      - medium
      - The scan-side gate also requires the functional side to have stopped with its last pulse complete, and its latch lets it open only while ``scan_clk`` is low.
        The tester rules also keep ``scan_clk`` from rising within 40 ns of a mode change.
-     - ``tests/occ`` case 6, which breaks the 40 ns rule on purpose; the fault ``no_interlock`` makes it fail.
+     - ``tests/occ`` cases 6 and 9, which break the 40 ns rule on purpose; the fault ``no_interlock`` makes case 6 fail on the adc side and case 9 on both.
+
+Review of the shift-enable hold-off
+-----------------------------------
+
+The change that holds each fast domain's shift enable off until its controller has stopped the functional clock
+(specification, Modes and clock controllers) was reviewed in the same way, from the requirements, the plan and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With ``scan_mode`` and ``scan_en`` rising together, the two or three functional edges that each controller still passes reached scan flip-flops
+       whose SE pins already saw ``scan_en``, so they shifted the chains. On the laid-out netlist the capture that followed was not the next pilot point.
+     - medium
+     - The SE pins of the dac and adc domains are driven by the AND of ``scan_mode``, ``scan_en`` and the controller's stopped flag.
+     - bench ``scan`` on the final netlist; ``tests/occ`` (no functional edge while the shift enable is 1, fault ``shift_ignores_stop``)
+   * - T2
+     - With ``scan_mode`` and ``scan_en`` falling together from shift, a controller passes its first functional edge three cycles (3.4 ns at SS) after the ports change.
+       The fall of the shift enable from the ports is timed in no sign-off mode, since ``scan_en`` is constant in each, and a tree of 3.6 ns,
+       which the flow's bounds allow, let one functional edge find SE still 1 in simulation. The placed tree took 1.1 ns.
+     - low
+     - Tester rule: ``scan_mode`` falls only at least 40 ns after ``scan_en`` has fallen (interface manual, Modes).
+     - the bench runs ``scan`` and ``scan_ordered`` keep the rule
+   * - T3
+     - On a joint rise, an ``apb_clk`` edge that passes the APB clock mux just ahead of ``scan_mode`` can reach the APB registers after ``scan_en``,
+       which now drives only the 637 APB SE pins and is faster. The margin is not timed in any sign-off mode.
+     - low
+     - Tester rule: on a joint rise, ``apb_clk`` does not rise in the nanosecond before it; entry with ``scan_mode`` first has no such condition.
+     - not covered by a test

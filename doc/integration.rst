@@ -1,14 +1,17 @@
 Varazze-AWG integration notes
 =============================
 
-``varazze_awg`` is handed to the chip top as one hard block in ASAP7.
-Its first outline is 198 um by 124 um, and the outline is fixed at RTL freeze.
-The ``dac_clk`` PLL belongs to the chip top and is placed in the keep-out in the block's south-east corner,
+``varazze_awg`` is handed to the chip top as one hard block in ASAP7, 242.784 um wide and 151.740 um high (36,840 um2),
+the outline fixed at RTL freeze. The ``dac_clk`` PLL belongs to the chip top and is placed in the keep-out in the block's south-east corner,
 where it drives the ``dac_clk`` pin on the keep-out's west face.
-The ports and their behaviour are defined in the interface manual, and the physical plan and the targets in the specification.
+The ports and their behaviour are defined in the interface manual, the physical plan and the targets in the specification,
+and the scan procedure in the test protocol. Figures below are from run FIG_RUN unless another run is named.
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final database and its SPEF, and ``make handoff-check`` checks them.
+The first line of each view names the script that wrote it and the database it came from (the GDS carries that line as its library name).
 
 .. list-table::
    :header-rows: 1
@@ -17,41 +20,55 @@ Hand-off views
      - Contents
      - Corners or modes
    * - GDS
-     - the routed layout with the kit's cells merged, and an empty cell under each SRAM macro's name
+     - the routed layout with the kit's cells merged; each SRAM is an empty cell under its macro name, placed by reference
      -
-   * - LEF
-     - outline, pins, obstructions on M1 to M7 (including the block's M6 and M7 wires over the keep-out), supply pins on M8 and M9
+   * - DEF
+     - the placed and routed design, fill and supply nets included
      -
-   * - Liberty
-     - timing model of the ports
-     - SS (0.63 V, 100 C) and FF, one file each
-   * - netlist
-     - final Verilog netlist, with the scan chains
+   * - LEF abstract
+     - outline; signal pins on their layers; obstructions on M1 to M7 outside the keep-out, on the block's M6 and M7 wires over it, and on M8 over the whole die;
+       ``VDD`` and ``VSS`` pins on the M9 straps; the keep-out box and the bump feed points as properties
+     -
+   * - netlists
+     - ``varazze_awg.v`` (logic cells, with the scan chains) and ``varazze_awg_physical.v`` (fill, decap and tap cells and supply connections included)
      -
    * - SPEF
      - parasitics extracted from the final layout
-     - one set, since the kit has one
+     - FIG_SPEF_CORNERS
    * - SDC
-     - the block's constraints
-     - func, shift and capture (``constraints/func.sdc``, ``constraints/shift.sdc``, ``constraints/capture.sdc``)
+     - one file a mode, written after the clock trees, with every port delay resolved to a number
+     - func, shift, capture
+   * - Liberty
+     - timing model of the ports in func
+     - SS (0.63 V, 100 C) and FF, one file each
+   * - scan
+     - the chains (ports, length, flip-flops in order with their polarity) and the test protocol in machine-readable form
+     -
+   * - power and IR
+     - power at the workload, the IR reports of both rails and their drop maps
+     - TT, func
 
-The Makefile builds the views from the routed database.
-The kit's SRAM macros have an abstract and a timing view but no layout, so their layout must come from the chip top.
 Each Liberty view is written in a session that has only that corner loaded, because with several corners loaded the fast view gets the slow clock-to-output and hides hold at the top.
 The views are written from constraints without a driving cell on the clock ports, so no arc contains a driver from outside the block.
-The SRAM macros have a typical timing view only, derated by 10%, so the Liberty figures of paths through them are estimates.
+How each view was checked is listed in the README (Hand-off views).
+
+The kit's SRAM macros have an abstract and a typical timing view but no layout, so their layout must come from the chip top.
+Until it does, the chip's DRC checks nothing inside the six macro areas (5,155 um2), including the spacing between a memory's own metal and the block's wires and
+M5 straps over and beside it, which holds only as far as the memories' LEF matches their layout.
+The chip's LVS must treat the four ``fakeram`` cells as black boxes with pins from their LEF, as the sign-off run did,
+because the GDS has no pin shape or label inside those cells. Figures that rest on the SRAMs' views are estimates (see Power and memories).
 
 PLL keep-out
 ------------
 
-The keep-out is a square in the south-east corner, a third of the block height on a side (41.3 um on the first outline).
+The keep-out is a square in the south-east corner, a third of the block height on a side: 50.490 um, with its west face at x = 192.294 um.
 The block places no cell, rail or strap inside it on M1 to M7, and routes no signal there on M1 to M5.
 Block signals may cross it on M6 and M7, and the block's M8 and M9 supply mesh passes over it.
-The PLL must therefore be built on M1 to M5 within the keep-out.
+The PLL must therefore be built on M1 to M5 within the keep-out, and the LEF leaves those layers free there.
 The PLL's supply, reference clock and control enter the keep-out from the block's south and east edges, below M6.
 
 ``dac_clk`` is a pin on M6 on the keep-out's west face, at mid-height. It lies inside the die, not on its boundary,
-and the LEF gives its exact position.
+and the LEF gives its exact position. From the pin a buffered trunk with a non-default rule takes ``dac_clk`` to its controller in the centre column.
 
 Ports
 -----
@@ -60,83 +77,144 @@ Ports
    :header-rows: 1
 
    * - Ports
-     - Edge
+     - Edge and layer
      - Order
    * - ``dac0_i``, ``dac0_q``, ``dac0_mark``
-     - south, from the west edge to the centre column
+     - south, M5, from the west edge to the centre column
      - west to east
    * - ``dac1_i``, ``dac1_q``, ``dac1_mark``
-     - south, from the centre column to the keep-out
+     - south, M5, from the centre column to the keep-out
      - west to east
    * - ``dac_clk``
      - the keep-out's west face, M6
      - at mid-height
    * - ``adc_data[5:0]``, ``adc_clk``, ``adc_data[11:6]``
-     - east, between the keep-out and ``u_cap_ram1``
+     - east, M4, between the keep-out and ``u_cap_ram1``
      - south to north
    * - ``scan_mode``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` in pairs
-     - north, between ``u_seg_ram0`` and the centre column
+     - north, M5, between ``u_seg_ram0`` and the centre column
      - west to east
    * - ``scan_clk``
-     - north
+     - north, M5
      - directly above the ``dac_clk`` controller
    * - the three reset ports, ``apb_clk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-     - north, between the centre column and ``u_seg_ram1``
+     - north, M5, between the centre column and ``u_seg_ram1``
      - west to east
 
 Each bus runs in ascending bit order in the direction given, and the scan pairs in ascending chain order.
 The LEF gives the position of each pin. No port is on a divided clock, and the block forwards no clock.
+Sign-off assumed a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A weaker driver or a larger load needs a new sign-off.
+Every switching port has a buffer of its own next to its pin.
 
-What the chip top provides
---------------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Requirement
+   * - Clock
+     - Source
+     - Period
+     - Insertion in the block, SS (func)
    * - ``dac_clk``
-     - from the PLL, free of glitches, running and stable before ``dac_rst_n`` is released
+     - the PLL, through the keep-out's west face
+     - 1.0 ns
+     - FIG_INS_DAC
    * - ``adc_clk``
-     - from the loopback ADC, which launches ``adc_data`` on it. The block assumes no relation to ``dac_clk``.
+     - the loopback ADC, which launches ``adc_data`` on it; no relation to ``dac_clk`` is assumed
+     - 2.0 ns
+     - FIG_INS_ADC
    * - ``apb_clk``
-     - from the system fabric, asynchronous to both other clocks
+     - the system fabric, asynchronous to both other clocks
+     - 10 ns
+     - FIG_INS_APB
    * - ``scan_clk``
-     - from the tester through the chip top, held low when no tester drives it
-   * - clock jitter
-     - within the setup uncertainty of each clock (specification, Targets). A source with more jitter needs a new sign-off.
-   * - input drivers
-     - at least the strength of ``BUFx2_ASAP7_75t_R`` at each input
-   * - output loads
-     - at most 10 fF at each output
-   * - port budgets
-     - the input and output delays of the specification's Targets, counted from the mean arrival of the clock at the block's port registers.
-       The minimum input and output delays are 0.
-   * - DAC capture clock
-     - balanced against the block's ``dac_clk`` insertion delay, which the Liberty model includes
+     - the tester through the chip top, held low when no tester drives it
+     - 10 ns (at most 100 MHz)
+     - FIG_INS_SCAN
 
-The DAC and marker outputs leave one balanced group of 50 port registers, so they change together within the port skew that sign-off allows.
+Insertion is counted from the pin to the registers, controller included. Each clock's jitter must stay within its setup uncertainty
+(30 ps for ``dac_clk``, 50 ps for ``adc_clk``, 300 ps for ``apb_clk`` and ``scan_clk``). A source with more jitter needs a new sign-off.
+``dac_clk`` must be running and stable before ``dac_rst_n`` is released. The chip top's DAC capture clock must be balanced against the block's ``dac_clk`` insertion, which the Liberty model includes.
 
-Scan
-----
+Port budgets
+------------
 
-The tester must keep the rules of the interface manual (Modes).
-``scan_mode`` and ``scan_en`` are 0 in functional use, and the chip top must keep them free of glitches,
-because the scan-side clock gates take them without a register on ``scan_clk``.
-The 16 chains start at ``scan_in`` and end at ``scan_out`` on the north edge, and their order is that of the final netlist.
-Each chain holds registers of one domain, and the chains invert.
+The chip top closes its side against these budgets. Each delay is counted from the mean arrival of the named clock at the block's own port registers
+(the register nearest that mean, as the SDC's reference pin), so the block's insertion is already inside them.
+The minimum input and output delays are 0 in every mode.
 
-Scan leaves the registers and the memory contents undefined.
-After a scan session all three resets must be asserted with ``scan_mode`` at 0, since the internal resets are held inactive while ``scan_mode`` is 1,
-and the memories must be loaded again before playback.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``dac0_*``, ``dac1_*``
+     - func, capture
+     - ``dac_clk``
+     -
+     - 0.4 ns
+   * - ``adc_data``
+     - func, capture
+     - ``adc_clk``
+     - 0.8 ns
+     -
+   * - APB inputs and outputs
+     - func
+     - ``apb_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - APB inputs and outputs
+     - capture
+     - ``scan_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - shift, capture
+     - ``scan_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``dac0_*``, ``dac1_*``, ``adc_data``, APB
+     - shift
+     - ``scan_clk``
+     - as in func
+     - as in func
+
+In shift the functional ports carry shift data that nothing outside samples, and they keep their functional budgets against ``scan_clk``.
+The DAC and marker outputs leave one balanced group of 50 port registers, which sign-off measured within FIG_DAC_GROUP of each other.
 
 Resets
 ------
 
 Each reset port is active low, asserted asynchronously and released through a synchronizer in its domain, so the chip top may release it at any time.
 The resets can be applied alone and in any order. A reset acts only while its domain's clock runs.
+After power-up the chip top holds all three resets low, starts ``apb_clk`` and ``adc_clk``, waits for the PLL to lock, and then releases them in any order.
 ``dac_rst_n`` is held low until the PLL has locked.
 A short low pulse on a reset port resets the whole domain for at least three ``apb_clk`` periods, so glitches on the reset lines must be avoided.
+No port accepts a transfer while the logic behind it is in reset (interface manual, APB access).
+
+Scan and tester rules
+---------------------
+
+The test protocol gives the procedure, and the interface manual (Modes) the rules. In short:
+
+* ``scan_mode`` and ``scan_en`` are 0 in functional use, and the chip top must keep them free of glitches,
+  because the scan-side clock gates take them without a register on ``scan_clk``.
+* Shift is entered by raising ``scan_mode`` and ``scan_en`` together or ``scan_mode`` first. On a joint rise ``apb_clk`` must not rise in the nanosecond before it.
+* No ``scan_clk`` rising edge comes within 40 ns after a change of ``scan_en`` or ``scan_mode``, and both change only while ``scan_clk`` is low.
+* ``scan_clk`` runs at up to 100 MHz. In capture ``scan_en`` stays 0 for at least 60 ns, and ``scan_mode`` falls only 40 ns or more after ``scan_en`` has fallen.
+* ``dac_clk`` and ``adc_clk`` run throughout a test.
+* Each controller gives its launch and capture pulse pair at the functional period, 16 ns of functional cycles after the synchronized fall of ``scan_en``.
+  The APB domain captures on one ``scan_clk`` pulse.
+
+The 16 chains start at ``scan_in`` and end at ``scan_out`` on the north edge: FIG_CHAINS.
+Each chain holds registers of one domain, every stage inverts, and the scan view lists each chain's flip-flops in order.
+Scan leaves the registers and the memory contents undefined.
+After a scan session all three resets must be asserted with ``scan_mode`` at 0, since the internal resets are held inactive while ``scan_mode`` is 1,
+and the memories must be loaded again before playback.
 
 Supply and bumps
 ----------------
@@ -175,3 +253,27 @@ The figures are a requirement of the block. The chip top may use a finer array, 
 The analysis moves each site in x onto the centre line of the nearest M9 strap of its rail, by at most 8.3 um (inside the pad).
 ``scripts/bump_sources.tcl`` (``make bump-sources``) computes these feed points from the power grid and prints them as the
 sign-off configuration's ``[power]`` sources.
+
+Power and memories
+------------------
+
+At the workload (bench run ``workload``, TT, func) the block draws FIG_POWER. The SRAMs' share of it is an estimate:
+sign-off adds the macro powers of the locked limits (4 mW a segment memory, 3 mW for the plan memory, 1 mW each for the others)
+to the power that the memories' own Liberty gives, so they count FIG_SRAM_POWER. The static drop uses the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - View used
+     - What it lacks
+   * - ``fakeram_256x128`` (segment memories), ``fakeram7_64x256`` (plan), ``fakeram7_64x28`` (sequence), ``fakeram7_256x32`` (capture)
+     - the kit's LEF abstract and Liberty, and the project's simulation models in ``sim/``
+     - layout; timing at SS and FF (a typical view only, derated by 10%); a power model for the workload; antenna data
+
+Timing figures of paths through the memories, the memories' power and the drop at them are therefore estimates.
+
+Not signed off
+--------------
+
+FIG_OPEN

@@ -185,8 +185,14 @@ The tester must keep these rules:
 * ``scan_en`` and ``scan_mode`` change only while ``scan_clk`` is low.
 * No ``scan_clk`` rising edge comes within 40 ns after a change of ``scan_en`` or ``scan_mode``.
 * In capture, ``scan_en`` stays 0 for at least 60 ns.
-* From func, ``scan_mode`` rises first with ``scan_en`` at 0, and ``scan_en`` follows at least 50 ns later.
-  Each controller passes up to three more functional edges after ``scan_mode`` rises, and these must find ``scan_en`` still 0 at every scan flip-flop.
+* From func, ``scan_mode`` and ``scan_en`` may rise together, or ``scan_mode`` first.
+  Each controller passes up to three more functional edges after they rise. Its domain's scan flip-flops shift only once
+  the controller has stopped the functional clock, so those edges capture, and the registers hold the state that the last of them left.
+* The APB domain's scan flip-flops take ``scan_en`` directly and leave ``apb_clk`` when ``scan_mode`` rises.
+  On a joint rise, ``apb_clk`` must not rise in the nanosecond before it, because an ``apb_clk`` edge that passes the clock mux just ahead of
+  ``scan_mode`` can reach the APB registers after ``scan_en`` has. With ``scan_mode`` rising at least 50 ns ahead of ``scan_en`` there is no such condition.
+* ``scan_mode`` falls only with ``scan_en`` at 0, at least 40 ns after ``scan_en`` fell, so that the shift enable has fallen at every scan
+  flip-flop before a controller passes its first functional edge, three functional cycles after ``scan_mode`` falls.
 * ``dac_clk`` and ``adc_clk`` run throughout a test, and a test starts in func with each of them having run for at least eight cycles,
   because each controller closes its functional side, and counts its capture pulses, on its functional clock.
 

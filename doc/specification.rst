@@ -123,6 +123,13 @@ The controller contains two clock-gating cells whose outputs are ORed, one on th
   In capture the state machine waits ``WAIT_CYCLES`` cycles after the synchronized fall of ``scan_en`` (the wait given in the interface manual, Modes),
   enables exactly two cycles, and then holds the enable at 0 until ``scan_en`` rises again.
 * The stopped flag is set once the functional enable has been 0 for a full cycle.
+* The shift enable of the domain's scan flip-flops (``scan_shift``) is the AND of ``scan_mode``, ``scan_en`` and the stopped flag.
+  It rises only once the functional clock has stopped, so the functional edges that the controller still passes after a joint rise of
+  ``scan_mode`` and ``scan_en`` capture instead of shift. It falls with ``scan_en``, 16 ns of functional cycles ahead of the launch pulse.
+  The AND is a kept cell (``u_shift_and``) with no load in the RTL, and the flow connects the SE pins to it.
+  The path from the stopped flag to the SE pins is bounded at 5 ns in shift, because the tester leaves 40 ns after a change of ``scan_en``
+  before the next ``scan_clk`` edge, and it has no hold requirement, because the enable falls with ``scan_en`` before the flag can fall.
+  ``tests/occ`` checks in simulation that no functional edge reaches the domain while the shift enable is 1.
 
 The wait covers the ``scan_en`` tree. Shift timing allows that tree 5.7 ns from the port
 (the 10 ns shift period less the 4 ns input budget and 0.3 ns of uncertainty),
@@ -449,11 +456,37 @@ The 50 DAC output registers form one balanced group on the ``dac_clk`` tree.
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7, and M8 and M9 carry power.
-The grid has M1 and M2 rails, M5 and M6 straps as sparse as the drop allows, and an M8 (horizontal) and M9 (vertical) mesh.
-The macros' supply pins are on M4 and are joined by M5 straps of a macro grid.
-The IR analysis feeds the mesh at stated bump positions on M9, not along whole straps.
-The positions are an assumption until the chip top sets them, and are given in the integration notes.
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Pitch of a ``VDD`` and ``VSS`` pair
+   * - M1, M2
+     - rails on every row
+     - 0.54 um
+   * - M5 (vertical)
+     - 0.12 um straps
+     - 2.7 um
+   * - M6 (horizontal)
+     - 0.288 um straps
+     - 5.4 um
+   * - M7 (vertical)
+     - 0.544 um straps
+     - 21.6 um
+   * - M8 (horizontal)
+     - 1.6 um straps
+     - 5.4 um
+   * - M9 (vertical)
+     - 1.6 um straps, the block's supply pins
+     - 10.8 um
+
+The macros' supply pins are M4 rails across each memory, joined by the core's M5 straps, which cross every memory at least three times a net.
+M5 and M6 are as sparse as the drop allows, since signals use them. M8 and M9 are dense because they take no signal track:
+with M8 and M9 every 21.6 um, the north-edge memories drew their current through about 10 um of a single M7 strap, and the drop there missed 3% (runs r2 and i1).
+The IR analysis feeds the mesh at the bump sites that the integration notes require (Supply and bumps), on M9, not along whole straps.
 
 Clock trees
 ~~~~~~~~~~~
@@ -617,13 +650,16 @@ Scripts in the project cover what the sign-off command does not measure.
      - Runs on
    * - clock-controller simulation (``tests/occ``)
      - each high and low time of one controller at each functional period, through func, shift and capture, with ``scan_clk`` idle and pulsing,
-       the wait before the launch pulse, several captures in a row, and a known output after power-up
+       the wait before the launch pulse, several captures in a row, and a known output after power-up;
+       no functional edge while the shift enable is 1 and no scan edge while it is 0, on ordered and joint entries at many phases;
+       a ``scan_clk`` rise inside each controller's stop window
      - RTL with kit cell models
    * - four-state simulation (``tests/fourstate``)
      - no control output is unknown after the resets, with ``scan_clk`` held idle
      - RTL
    * - scan shift simulation (``tests/scan``)
-     - a pattern shifted through every chain from func, then again after a capture, with each chain's length and polarity traced from the netlist
+     - a pattern shifted through every chain from func, again after a capture, and again after a joint entry from func,
+       with each chain's length, polarity and shift-enable source traced from the netlist, and no domain clock edge finding the shift enable at 1 on entry
      - scan-stitched netlist
    * - floorplan check (``scripts/check_floorplan``)
      - utilization, the keep-out, pin sides and order, macro positions and orientation, routing and supply layers, chain count, domains and lengths

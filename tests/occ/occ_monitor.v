@@ -14,6 +14,7 @@ module occ_monitor #(
   input scan_mode,
   input scan_en,
   input clk_out,
+  input scan_shift,
   input rule_break
 );
 
@@ -24,6 +25,7 @@ module occ_monitor #(
   localparam [1:0] MODE_FUNC = 2'd0;
   localparam [1:0] MODE_SHIFT = 2'd1;
   localparam [1:0] MODE_CAPTURE = 2'd2;
+  localparam [1:0] MODE_ENTRY = 2'd3;
 
   localparam [1:0] SOURCE_NONE = 2'd0;
   localparam [1:0] SOURCE_FUNC = 2'd1;
@@ -48,6 +50,7 @@ module occ_monitor #(
   realtime mode_start = 0.0;
   integer mode_func_rises = 0;
   integer shift_scan_pulses = 0;
+  integer shift_func_pulses = 0;
   reg func_resumed = 1'b1;
 
   realtime scan_en_fall = 0.0;
@@ -57,6 +60,15 @@ module occ_monitor #(
 
   function real magnitude(input real value);
     magnitude = (value < 0.0) ? -value : value;
+  endfunction
+
+  function string mode_name(input [1:0] value);
+    case (value)
+      MODE_FUNC: mode_name = "func";
+      MODE_SHIFT: mode_name = "shift";
+      MODE_CAPTURE: mode_name = "capture";
+      default: mode_name = "shift entry";
+    endcase
   endfunction
 
   task fail(input string text);
@@ -89,12 +101,13 @@ module occ_monitor #(
       fail($sformatf("clk_out is %b, expected 0 or 1", clk_out));
 
   // mode changes
+  // scan_mode rising alone from func is the ordered shift entry of the tester rules, not a capture
   wire [1:0] pin_mode = !scan_mode ? MODE_FUNC : scan_en ? MODE_SHIFT : MODE_CAPTURE;
 
   always @(pin_mode)
-    if (pin_mode != mode) begin
+    if (pin_mode != mode && !(pin_mode == MODE_CAPTURE && mode == MODE_ENTRY)) begin
       last_mode = mode;
-      mode = pin_mode;
+      mode = (pin_mode == MODE_CAPTURE && last_mode == MODE_FUNC) ? MODE_ENTRY : pin_mode;
       mode_start = $realtime;
       mode_func_rises = 0;
       func_resumed = 1'b0;
@@ -106,12 +119,12 @@ module occ_monitor #(
       end
 
       if (last_mode == MODE_SHIFT)
-        $display("INFO  %t occ %0s: shift ended, %0d scan pulses passed", $realtime, NAME, shift_scan_pulses);
+        $display("INFO  %t occ %0s: shift ended, %0d functional and %0d scan pulses passed",
+                 $realtime, NAME, shift_func_pulses, shift_scan_pulses);
       shift_scan_pulses = 0;
+      shift_func_pulses = 0;
 
       if (mode == MODE_CAPTURE) begin
-        if (last_mode != MODE_SHIFT)
-          fail("capture entered from func, the bench never does this");
         scan_en_fall = $realtime;
         synchronized_fall = -1.0;
         capture_pulses = 0;
@@ -155,13 +168,18 @@ module occ_monitor #(
                    $realtime, NAME, mode_func_rises);
         end
         if (mode == MODE_SHIFT) begin
+          shift_func_pulses = shift_func_pulses + 1;
           if (last_mode != MODE_FUNC)
-            fail("functional pulse in shift entered from capture");
+            fail($sformatf("functional pulse in shift entered from %0s", mode_name(last_mode)));
           else if (shift_scan_pulses > 0)
             fail("functional pulse in shift after a scan pulse");
           else if ($realtime - mode_start > FUNC_STOP_LIMIT)
             fail("functional pulse in shift more than 40 ns after scan_en rose");
         end
+        if (mode == MODE_ENTRY && $realtime - mode_start > FUNC_STOP_LIMIT)
+          fail("functional pulse more than 40 ns after scan_mode rose");
+        if (scan_shift !== 1'b0)
+          fail($sformatf("functional pulse in %0s with scan_shift at %b", mode_name(mode), scan_shift));
         if (mode == MODE_CAPTURE) begin
           capture_pulses = capture_pulses + 1;
           if (capture_pulses == 1) begin
@@ -192,6 +210,8 @@ module occ_monitor #(
           shift_scan_pulses = shift_scan_pulses + 1;
         else
           fail("scan pulse outside shift");
+        if (scan_shift !== 1'b1)
+          fail($sformatf("scan pulse with scan_shift at %b", scan_shift));
       end
     end
 
@@ -221,6 +241,14 @@ module occ_monitor #(
       if (magnitude(out_rise - scan_rise) > TOLERANCE)
         fail($sformatf("scan_clk rose at %t in shift but clk_out did not follow (last rise %t)",
                        scan_rise, out_rise));
+    end
+
+  // shift enable off as soon as shift ends
+  always @(pin_mode)
+    if (pin_mode != MODE_SHIFT && known_required) begin
+      #(TOLERANCE);
+      if (scan_shift !== 1'b0)
+        fail($sformatf("scan_shift is %b %0.3f ns after leaving shift, expected 0", scan_shift, TOLERANCE));
     end
 
 endmodule

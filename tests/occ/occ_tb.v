@@ -12,6 +12,8 @@ module occ_tb;
   reg scan_en = 1'b0;
   wire clk_dac;
   wire clk_adc;
+  wire shift_dac;
+  wire shift_adc;
   reg rule_break = 1'b0;
 
   clock_controller #(.WAIT_CYCLES(16)) u_occ_dac (
@@ -19,7 +21,8 @@ module occ_tb;
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .clk_out(clk_dac)
+    .clk_out(clk_dac),
+    .scan_shift(shift_dac)
   );
 
   clock_controller #(.WAIT_CYCLES(8)) u_occ_adc (
@@ -27,7 +30,8 @@ module occ_tb;
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .clk_out(clk_adc)
+    .clk_out(clk_adc),
+    .scan_shift(shift_adc)
   );
 
   occ_monitor #(.NAME("dac"), .FUNC_PERIOD(1.0), .WAIT_CYCLES(16)) u_monitor_dac (
@@ -36,6 +40,7 @@ module occ_tb;
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .clk_out(clk_dac),
+    .scan_shift(shift_dac),
     .rule_break(rule_break)
   );
 
@@ -45,6 +50,7 @@ module occ_tb;
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .clk_out(clk_adc),
+    .scan_shift(shift_adc),
     .rule_break(rule_break)
   );
 
@@ -116,12 +122,25 @@ module occ_tb;
     $display("CASE %0d %t: %0s", number, $realtime, text);
   endtask
 
+  // The functional clocks start at their phase and have periods of 1 and 2 ns, so a change at
+  // 10 ns steps plus an offset meets both at a fixed point of their cycle.
+  task wait_until(input realtime offset);
+    realtime target;
+    begin
+      target = 10.0 * $ceil($realtime / 10.0) + offset;
+      #(target - $realtime);
+    end
+  endtask
+
   // tester rules
   integer tester_errors = 0;
   realtime pin_change = -1.0e6;
+  reg pin_mode_func = 1'b1;
   realtime capture_start = 0.0;
   reg in_capture = 1'b0;
+  reg in_entry = 1'b0;
 
+  // scan_mode rising alone from func starts the ordered shift entry, which is not a capture
   always @(scan_mode or scan_en) begin
     if (scan_clk) begin
       $display("ERROR %t tester: scan_en or scan_mode changed while scan_clk is high", $realtime);
@@ -131,9 +150,16 @@ module occ_tb;
       $display("ERROR %t tester: capture lasted %0.3f ns, less than 60 ns", $realtime, $realtime - capture_start);
       tester_errors = tester_errors + 1;
     end
-    if (!in_capture && scan_mode && !scan_en)
-      capture_start = $realtime;
-    in_capture = scan_mode && !scan_en;
+    if (!in_capture && !in_entry && scan_mode && !scan_en) begin
+      if (pin_mode_func)
+        in_entry = 1'b1;
+      else
+        capture_start = $realtime;
+    end
+    if (!(scan_mode && !scan_en))
+      in_entry = 1'b0;
+    in_capture = scan_mode && !scan_en && !in_entry;
+    pin_mode_func = !scan_mode;
     pin_change = $realtime;
   end
 
@@ -246,6 +272,60 @@ module occ_tb;
     set_mode(1'b0, 1'b0);
     #150.0;
     rule_break = 1'b0;
+
+    // Twelve entries 0.17 ns apart cover a 2 ns adc_clk cycle and two dac_clk cycles.
+    start_case(7, "func to shift with scan_mode and scan_en together, twelve phases");
+    for (i = 0; i < 12; i = i + 1) begin
+      wait_until(1.0 + 0.17 * i);
+      set_mode(1'b1, 1'b1);
+      scan_pulses(2);
+      #1.3;
+      set_mode(1'b1, 1'b0);
+      #70.0;
+      set_mode(1'b0, 1'b0);
+      #40.0;
+    end
+    #110.0;
+
+    start_case(8, "func to shift with scan_mode first and scan_en 50 ns later, three phases");
+    for (i = 0; i < 3; i = i + 1) begin
+      wait_until(1.0 + 0.61 * i);
+      set_mode(1'b1, 1'b0);
+      #50.0;
+      set_mode(1'b1, 1'b1);
+      scan_pulses(3);
+      #1.3;
+      set_mode(1'b1, 1'b0);
+      #70.0;
+      set_mode(1'b1, 1'b1);
+      scan_pulses(1);
+      #2.1;
+      set_mode(1'b0, 1'b0);
+      #60.0;
+    end
+    #90.0;
+
+    // scan_clk rises 1.5 ns after a joint rise of scan_mode and scan_en. The dac controller sets its
+    // stopped flag at the fourth dac_clk rise after the change, at least 3 ns later, so this edge falls
+    // inside the stop window of both controllers at every phase and must be held off by the scan-side gate.
+    start_case(9, "scan_clk 1.5 ns after scan_en, in the stop window of both controllers");
+    rule_break = 1'b1;
+    for (i = 0; i < 4; i = i + 1) begin
+      wait_until(1.0 + 0.29 * i);
+      set_mode(1'b1, 1'b1);
+      #1.5;
+      repeat (4) begin
+        scan_clk = 1'b1;
+        #5.0;
+        scan_clk = 1'b0;
+        #5.0;
+      end
+      #1.0;
+      set_mode(1'b0, 1'b0);
+      #60.0;
+    end
+    rule_break = 1'b0;
+    #90.0;
 
     errors = u_monitor_dac.errors + u_monitor_adc.errors + tester_errors;
     $display("INFO  dac: %0d functional and %0d scan pulses, %0d of %0d captures checked",

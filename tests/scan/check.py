@@ -4,6 +4,7 @@ import os
 import sys
 
 MIN_COMPARED = 64
+STEPS = (1, 2, 3)
 
 
 def read_chains(folder):
@@ -20,6 +21,7 @@ def read_chains(folder):
 def read_log(path, count):
     shifts = {}
     pulses = {}
+    shifting = {}
     idle = {}
     done = False
     with open(path) as handle:
@@ -39,13 +41,15 @@ def read_log(path, count):
                 idle[fields[1]] = fields[2]
             elif fields[0] == "pulses":
                 pulses[fields[1]] = tuple(int(value) for value in fields[2:5])
+            elif fields[0] == "shifting":
+                shifting[fields[1]] = tuple(int(value) for value in fields[2:5])
             elif fields[0] == "done":
                 done = True
             elif fields[0] == "error":
                 sys.exit(line.strip())
     shifts = {step: ([''.join(s) for s in streams[0]], [''.join(s) for s in streams[1]])
               for step, streams in shifts.items()}
-    return shifts, pulses, idle, done
+    return shifts, pulses, shifting, idle, done
 
 
 def invert(bits):
@@ -74,26 +78,38 @@ def main():
 
     chains, errors = read_chains(args.folder)
     errors = list(errors)
-    shifts, pulses, idle, done = read_log(os.path.join(args.folder, "scan.log"), args.chains)
+    shifts, pulses, shifting, idle, done = read_log(os.path.join(args.folder, "scan.log"), args.chains)
     if not done:
         errors.append("simulation did not finish")
-    for step in (1, 2):
+    for step in STEPS:
         if step not in shifts:
             errors.append(f"no shift {step} in the log")
-    if errors and not shifts:
+    if any(step not in shifts for step in STEPS):
         for error in errors:
             print(f"ERROR {error}")
         return 1
 
     cycles = len(shifts[1][0][0])
 
-    # domain clock edges
-    for name, expected in (("shift1", (cycles,) * 3), ("capture", (2, 2, 1)), ("shift2", (cycles,) * 3)):
+    # domain clock edges, and those that find their shift enable at 1
+    steps = (("enter1", None, (0, 0, 0)), ("shift1", (cycles,) * 3, (cycles,) * 3),
+             ("capture", (2, 2, 1), (0, 0, 0)), ("shift2", (cycles,) * 3, (cycles,) * 3),
+             ("enter2", None, (0, 0, 0)), ("shift3", (cycles,) * 3, (cycles,) * 3))
+    for name, expected, expected_shifting in steps:
         counted = pulses.get(name)
+        counted_shifting = shifting.get(name)
         print(f"INFO  {name:8s} clock edges dac {counted[0] if counted else '-'}, adc {counted[1] if counted else '-'}, "
-              f"apb {counted[2] if counted else '-'} (expected {expected[0]}, {expected[1]}, {expected[2]})")
-        if counted != expected:
+              f"apb {counted[2] if counted else '-'}"
+              + (f" (expected {expected[0]}, {expected[1]}, {expected[2]})" if expected else " (not checked)")
+              + f"; with the shift enable at 1: {', '.join(str(value) for value in counted_shifting) if counted_shifting else '-'}"
+              + f" (expected {', '.join(str(value) for value in expected_shifting)})")
+        if counted is None or counted_shifting is None:
+            errors.append(f"{name}: no clock edge count in the log")
+            continue
+        if expected and counted != expected:
             errors.append(f"{name}: domain clock edges {counted}, expected {expected}")
+        if counted_shifting != expected_shifting:
+            errors.append(f"{name}: {counted_shifting} domain clock edges found the shift enable at 1, expected {expected_shifting}")
 
     # scan_out is gated by scan_en
     for mode in ("func", "capture"):
@@ -103,11 +119,11 @@ def main():
             errors.append(f"scan_out in {mode} is {value}, not 0")
 
     print()
-    print("chain  traced  parity  shift 1       after capture  captured bits changed")
+    print("chain  traced  parity  shift 1       after capture  after func  captured bits changed")
     for chain in range(args.chains):
         status, length, parity = chains.get(chain, ("missing", 0, 0))
         results = []
-        for step in (1, 2):
+        for step in STEPS:
             pattern, response = shifts[step][0][chain], shifts[step][1][chain]
             matches = measure(pattern, response)
             if len(matches) == 1:
@@ -139,7 +155,7 @@ def main():
             unloaded = shifts[2][1][chain][:length]
             changed = str(sum(1 for a, b in zip(held, unloaded) if a != b))
         print(f"{chain:5d}  {length:6d}  {('inv' if parity else 'true') if status == 'traced' else status:6s}  "
-              f"{results[0]:12s}  {results[1]:13s}  {changed}")
+              f"{results[0]:12s}  {results[1]:13s}  {results[2]:10s}  {changed}")
     print()
 
     for error in errors:

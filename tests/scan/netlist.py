@@ -64,6 +64,44 @@ def through_buffers(net, cells, drivers):
     return net
 
 
+CLOCK_ROOTS = {"u_occ_dac.": "dac", "u_occ_adc.": "adc", "u_apb_clk_mux.": "apb"}
+SHIFT_ENABLES = {"dac": "u_occ_dac.u_shift_and", "adc": "u_occ_adc.u_shift_and"}
+
+
+def clock_domain(net, cells, drivers):
+    # follows a clock net back through buffers and clock gates to its controller or mux
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        name, _ = drivers[net]
+        master, pins = cells[name]
+        base = base_of(master)
+        for prefix, domain in CLOCK_ROOTS.items():
+            if name.startswith(prefix):
+                return domain, name
+        if master == "assign" or base.startswith(("BUF", "HB")):
+            net = pins["A"]
+        elif base.startswith("ICG"):
+            net = pins.get("CLK", "")
+        else:
+            return None, name
+    return None, net
+
+
+def shift_enable_error(name, pins, cells, drivers):
+    # dac and adc flops shift on their controller's enable, APB flops on scan_en
+    domain, root = clock_domain(pins.get("CLK", ""), cells, drivers)
+    if domain is None:
+        return None, f"{name} is clocked from {root}, not from a clock controller or the APB clock mux"
+    source = through_buffers(pins.get("SE", ""), cells, drivers)
+    if domain == "apb":
+        return domain, None if source == "scan_en" else f"{name} (apb) has SE from {source}, not scan_en"
+    driver = drivers.get(source, ("port " + source, ""))[0]
+    if driver != SHIFT_ENABLES[domain]:
+        return domain, f"{name} ({domain}) has SE from {driver}, not {SHIFT_ENABLES[domain]}"
+    return domain, None
+
+
 def trace(chain, cells, drivers):
     # walks back from scan_out to scan_in, returns flops in shift order
     net = f"scan_out[{chain}]"
@@ -88,8 +126,6 @@ def trace(chain, cells, drivers):
         if base.startswith("SDF") and pin == "QN":
             flops.append(name)
             inversions += 1
-            if through_buffers(pins.get("SE", ""), cells, drivers) != "scan_en":
-                return flops, inversions, gates, f"{name} has SE on {pins.get('SE')}, not scan_en"
             net = pins.get("SI", "")
         elif master == "assign" or base.startswith(("BUF", "HB")):
             net = pins["A"]
@@ -143,6 +179,20 @@ def main():
             print(f"INFO  chain {chain:2d} traced: {len(flops):4d} flops, {inversions} inversions, "
                   f"{len(gates)} scan_en gate{'s' if len(gates) != 1 else ''}"
                   + (f", BROKEN: {error}" if error else f", first {flops[0] if flops else '-'}"))
+
+    # shift enable of every scan flop, on a chain or not
+    domains = {}
+    wrong = []
+    for name in sorted(scan_flops):
+        domain, error = shift_enable_error(name, cells[name][1], cells, drivers)
+        domains[domain] = domains.get(domain, 0) + 1
+        if error:
+            wrong.append(error)
+    print("INFO  scan flops by clock: " + ", ".join(f"{domain} {count}" for domain, count in sorted(domains.items(), key=str))
+          + f"; {len(wrong)} with the wrong shift enable")
+    problems.extend(wrong[:10])
+    if len(wrong) > 10:
+        problems.append(f"{len(wrong) - 10} more scan flops have the wrong shift enable")
 
     missing = sorted(scan_flops - set(on_chain))
     for name in missing[:10]:

@@ -4,9 +4,10 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 database=$root/build/flow/5_place.odb
-build=$root/build/scansim/run
+build=$root/build/verif2/scan/run
 fault=""
 seed=1
+jobs=4
 
 fail() {
   echo "$1"
@@ -25,12 +26,17 @@ while [ $# -gt 0 ]; do
       [ $# -ge 2 ] || fail "--fault needs the name of a script in tests/scan/faults"
       fault=$here/faults/$2.tcl
       [ -f "$fault" ] || fail "no fault $fault"
-      build=$root/build/scansim/fault_$2
+      build=$root/build/verif2/scan/fault_$2
       shift 2
       ;;
     --seed)
       [ $# -ge 2 ] || fail "--seed needs a number"
       seed=$2
+      shift 2
+      ;;
+    --jobs)
+      [ $# -ge 2 ] || fail "--jobs needs a number"
+      jobs=$2
       shift 2
       ;;
     *) fail "unknown option $1" ;;
@@ -50,7 +56,7 @@ echo "INFO  database $database ($(date -r "$database" '+%F %T'))"
 
 # gate netlist
 SCAN_DATABASE=$database SCAN_FAULT=$fault SCAN_BUILD=$build \
-  openroad -threads 4 -no_init -no_splash -exit "$here/write_netlist.tcl" > "$build/openroad.log" 2>&1 \
+  openroad -threads 1 -no_init -no_splash -exit "$here/write_netlist.tcl" > "$build/openroad.log" 2>&1 \
   || fail "openroad failed, see $build/openroad.log"
 grep "^fault:" "$build/openroad.log"
 
@@ -65,14 +71,14 @@ cycles=$((2 * longest + 64))
 SCAN_ROOT=$root SCAN_BUILD=$build yosys -q -l "$build/yosys.log" -c "$here/flatten.tcl" > /dev/null 2>&1 \
   || fail "yosys failed, see $build/yosys.log"
 
-verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing -j "$jobs" --build-jobs "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module scan_tb -Mdir "$build/obj" -CFLAGS -O0 --output-split 10000 \
   "$here/scan_tb.v" "$build/flat.v" "$here/icg_model.v" \
   "$root"/sim/fakeram*.v \
   > "$build/verilator.log" 2>&1 || fail "verilator failed, see $build/verilator.log"
 
 # Flops start from random values, not from zero.
-echo "INFO  shifting $cycles cycles, twice"
+echo "INFO  shifting $cycles cycles, three times"
 (cd "$build" && ./obj/Vscan_tb +cycles=$cycles +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed) \
   > "$build/simulation.log" 2>&1 || fail "simulation failed, see $build/simulation.log"
 

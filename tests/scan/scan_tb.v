@@ -73,25 +73,52 @@ module scan_tb;
   integer cycles;
   integer seed;
 
-  // domain clock edges
+  // shift enables at the controllers, by the cell pin names that survive flattening
+  wire dac_shift_enable = dut.\u_occ_dac.u_shift_and.Y ;
+  wire adc_shift_enable = dut.\u_occ_adc.u_shift_and.Y ;
+
+  // domain clock edges, and those that find the domain's shift enable at 1
   integer dac_pulses = 0;
   integer adc_pulses = 0;
   integer apb_pulses = 0;
+  integer dac_shifting = 0;
+  integer adc_shifting = 0;
+  integer apb_shifting = 0;
 
-  always @(posedge dut.clk_dac) dac_pulses = dac_pulses + 1;
-  always @(posedge dut.clk_adc) adc_pulses = adc_pulses + 1;
-  always @(posedge dut.clk_apb) apb_pulses = apb_pulses + 1;
+  always @(posedge dut.clk_dac) begin
+    dac_pulses = dac_pulses + 1;
+    if (dac_shift_enable)
+      dac_shifting = dac_shifting + 1;
+  end
+
+  always @(posedge dut.clk_adc) begin
+    adc_pulses = adc_pulses + 1;
+    if (adc_shift_enable)
+      adc_shifting = adc_shifting + 1;
+  end
+
+  always @(posedge dut.clk_apb) begin
+    apb_pulses = apb_pulses + 1;
+    if (scan_en)
+      apb_shifting = apb_shifting + 1;
+  end
 
   task clear_pulses;
     begin
       dac_pulses = 0;
       adc_pulses = 0;
       apb_pulses = 0;
+      dac_shifting = 0;
+      adc_shifting = 0;
+      apb_shifting = 0;
     end
   endtask
 
   task report_pulses(input [8*8-1:0] step);
-    $fdisplay(log_file, "pulses %0s %0d %0d %0d", step, dac_pulses, adc_pulses, apb_pulses);
+    begin
+      $fdisplay(log_file, "pulses %0s %0d %0d %0d", step, dac_pulses, adc_pulses, apb_pulses);
+      $fdisplay(log_file, "shifting %0s %0d %0d %0d", step, dac_shifting, adc_shifting, apb_shifting);
+    end
   endtask
 
   // constant, alternating, then random bits, a different stream per chain
@@ -126,7 +153,7 @@ module scan_tb;
         #5.0;
         scan_clk = 1'b0;
       end
-      report_pulses(step == 1 ? "shift1" : "shift2");
+      report_pulses(step == 1 ? "shift1" : step == 2 ? "shift2" : "shift3");
     end
   endtask
 
@@ -149,11 +176,13 @@ module scan_tb;
     #100.0;
     $fdisplay(log_file, "idle func %b", scan_out);
 
+    // ordered shift entry, scan_mode first and scan_en 60 ns later
     clear_pulses;
     scan_mode = 1'b1;
+    #60.0;
     scan_en = 1'b1;
     #50.0;
-    report_pulses("enter");
+    report_pulses("enter1");
 
     shift(1);
 
@@ -172,6 +201,21 @@ module scan_tb;
     #50.0;
 
     shift(2);
+
+    // back to func through a capture, since scan_mode may fall only 40 ns after scan_en,
+    // then scan_mode and scan_en together, as the bench run scan enters shift
+    #10.0;
+    scan_en = 1'b0;
+    #50.0;
+    scan_mode = 1'b0;
+    #200.0;
+    clear_pulses;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #50.0;
+    report_pulses("enter2");
+
+    shift(3);
 
     $fdisplay(log_file, "done");
     $fclose(log_file);
