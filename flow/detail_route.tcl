@@ -9,6 +9,14 @@ set reports $::env(FLOW_BUILD)/reports
 if {![grt::have_routes]} {
   error "$::env(FLOW_INPUT) holds no global route"
 }
+
+# The port nets of the clock trunks run about 3 um to their first trunk
+# buffer. They go back to the default rule here, because the trunk rule's
+# 64 nm wire onto a 32 nm pin left rectangle-only markers at the dac_clk and
+# scan_clk pins that no iteration removed (run r3).
+foreach port {dac_clk adc_clk scan_clk} {
+  [[$block findBTerm $port] getNet] setNonDefaultRule NULL
+}
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(FLOW_BUILD)/logs/route_maze.log \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 # Saved at once, so that a failure below loses no routing.

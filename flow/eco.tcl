@@ -37,6 +37,10 @@ foreach unit {occ_dac occ_adc} {
     lappend missed controller_clocks
   }
 }
+# ECO_FORCE=1 takes the repair path on a database that misses nothing.
+if {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"} {
+  lappend missed forced
+}
 if {![llength $missed]} {
   puts $report "nothing missed: the database passes unchanged"
   close $report
@@ -130,7 +134,78 @@ puts $report "[llength $changed] new or resized cells, [dict size $touched] nets
 puts $report "after the edits, before routing"
 slack_table $report
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# DRT-1231 can stop the router on a pin of a routed net that the ECO did not
+# touch (run r1). It means that the net's old wire meets the pin in a routing
+# window that holds none of the pin's access points. The wires of the nets
+# that it names are destroyed and the route runs again, which routes them
+# from their guides.
+set retries 0
+set rerouted {}
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    error "detailed route failed: $message"
+  }
+
+  set nets {}
+  set repeated 0
+  foreach pin [lsort -unique $pins] {
+    set split [string last / $pin]
+    set owner [string range $pin 0 [expr {$split - 1}]]
+    set terminal [string range $pin [expr {$split + 1}] end]
+    set term NULL
+    if {$owner eq "PIN"} {
+      set term [$block findBTerm $terminal]
+    } elseif {[set inst [$block findInst $owner]] ne "NULL"} {
+      set term [$inst findITerm $terminal]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "DRT-1231 names $pin, which is not a connected pin of the block"
+    }
+    set net [$term getNet]
+    if {[$net getName] in $rerouted} {
+      set repeated 1
+    }
+    dict set nets [$net getName] $net
+  }
+  if {$repeated || [incr retries] > 3} {
+    error "detailed route stops with DRT-1231 on [join [lsort -unique $pins] {, }] after [llength $rerouted] nets were routed again.\
+      Put the repair into flow/global_route.tcl and route the design again (make route), as for run r1."
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+    puts "eco: DRT-1231, wire of $name destroyed, route again"
+    puts $report "DRT-1231 on [join [lsort -unique $pins] {, }]: wire of $name destroyed, routed again"
+  }
+  flush $report
+}
+puts $report "detailed route: [detailed_route_num_drvs] violations, [llength $rerouted] untouched nets routed again after DRT-1231"
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wire after the ECO, first [lindex $unrouted 0]"
+}
 source [file dirname [info script]]/fill_rows.tcl
 fill_rows
 check_placement -verbose
