@@ -1,0 +1,2 @@
+read_db $::env(HANDOFF_DB)
+write_verilog $::env(SCAN_NETLIST)
