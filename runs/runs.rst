@@ -117,3 +117,30 @@ over every mode and corner.
      - clean (80 of 400 windows)
      - 12,514
      - controller clock buffers and slew margin; first ECO (one hold buffer); SIGNOFF OPEN on gatesim and IR drop (`r2-signoff.rst`)
+   * - i1
+     - IR estimates on run r2's databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a 40 um bump array over the whole die; M8 every 5.4 um and M9 every 10.8 um halve the drop at the north-edge memories (`i1-grid.rst`)
+   * - p6
+     - placement on the RTL-freeze outline, density 0.6 and uniform
+     - +42.5 / +48.2
+     - 0
+     - not run
+     - 0
+     - not run
+     - 11,857 / 11,894
+     - uniform density target (`p6-density.rst`)
+   * - e1
+     - ECO stage on a copy of run r2, forced
+     - +14.5 (stage estimate)
+     - 0
+     - +14.2 (stage estimate)
+     - 0
+     - 0 router violations
+     - 
+     - DRT-1231 provoked and recovered; the macro stop turns down three bad inputs (`e1-eco-recovery.rst`)

@@ -625,6 +625,115 @@
     note($sformatf("%0d aligned updates checked", updates));
   endtask
 
+  // windows with known results
+  // every reference is an eighth of a turn below its bin's phase, so each live update has an error of +8192
+  // in both bands and gives a negative correction
+
+  logic [31:0] known_config [0:7];
+  logic [127:0] known_results [0:255];
+  longint known_start;
+
+  task automatic start_known_windows(input bit configure, input logic [31:0] gain);
+    int memory;
+    int offset;
+    if (configure) begin
+      $readmemh("tests/cases/est_n256_config.hex", known_config);
+      $readmemh("tests/cases/est_n256_stim.hex", pattern_mem);
+      $readmemh("tests/cases/est_n256_result.hex", known_results);
+      pattern_length = 256;
+      pattern_index = 0;
+      align_at = -1;
+      adc_mode = ADC_PATTERN;
+      for (int k = 0; k < 4; k++)
+        write_ok(BIN_COEF + 14'(4 * k), known_config[1 + k]);
+      write_ok(GAIN, gain);
+      write_ok(GAIN + 4, gain);
+      write_ok(MAG_MIN, 0);
+      write_ok(MAG_MIN + 4, 0);
+    end
+    write_ok(CAP_STATUS, 3);
+    write_ok(EST_CTRL, known_config[0]);
+    wait_full(memory);
+    find_window(memory, 256, known_start);
+    offset = adc_index_history[known_start % HISTORY];
+    for (int k = 0; k < 4; k++)
+      write_ok(BIN_REF + 14'(4 * k), {16'd0, known_results[offset][32 * k +: 16] - 16'h2000});
+  endtask
+
+  function automatic longint next_window_end(input longint after);
+    longint last_sample;
+    last_sample = known_start + 255;
+    while (last_sample <= after)
+      last_sample += 256;
+    return last_sample;
+  endfunction
+
+  // first live update after a dac reset
+  // C starts from 0 and the pilot frequencies are 0, so the first sample that uses the negative correction
+  // moves pilot 0 from index 0 to index 255 in both bands on the same cycle (interface manual, Tracking loop)
+  task automatic time_first_update(output real latency);
+    longint from;
+    longint changed;
+    longint last_sample;
+    bit stepped;
+    latency = 0.0;
+    write_ok(TRK_CTRL, 3);
+    from = apb_start_cycle;
+    repeat (1500) @(posedge dac_clk);
+    changed = -1;
+    for (longint t = from; t < dac_cycle - 1 && changed < 0; t++)
+      if (sext12(ring_i[0][t % RING]) != pilot_cos(0) || sext12(ring_q[0][t % RING]) != pilot_sin(0))
+        changed = t;
+    if (changed < 0) begin
+      fail("no output step in the 1500 cycles after tracking was enabled");
+      return;
+    end
+    for (int band = 0; band < 2; band++) begin
+      stepped = sext12(ring_i[band][(changed - 1) % RING]) == pilot_cos(0) && sext12(ring_q[band][(changed - 1) % RING]) == pilot_sin(0)
+                && sext12(ring_i[band][changed % RING]) == pilot_cos(255) && sext12(ring_q[band][changed % RING]) == pilot_sin(255);
+      if (!stepped)
+        fail($sformatf("band %0d does not step from pilot index 0 to 255 at cycle %0d", band, changed));
+    end
+    last_sample = known_start + 255;
+    while (last_sample + 256 <= adc_count && adc_edge_ns[(last_sample + 256) % HISTORY] < dac_edge_ns[changed % RING])
+      last_sample += 256;
+    latency = dac_edge_ns[changed % RING] - adc_edge_ns[last_sample % HISTORY];
+  endtask
+
+  // latency against the phase of the window grid (interface manual, Latency)
+  // the correction sender starts again at the end of every dac reset, so the reset is released at ten
+  // successive adc_clk cycles of the grid and the first update after it is timed each time
+  task automatic estimator_latency_phases();
+    localparam logic [31:0] GAIN_SMALL = 32'h0400_0400;
+    longint grid;
+    real release_at;
+    real latency;
+    real worst;
+    worst = 0.0;
+    for (int phase = 0; phase < 10; phase++) begin
+      pulse_reset(DOMAIN_ADC, 2.0);
+      wait_out_of_reset(1);
+      start_known_windows(1, GAIN_SMALL);
+      grid = next_window_end(adc_count + 8);
+      wait_adc_count(grid - 4);
+      release_at = adc_edge_ns[(grid - 4) % HISTORY] + (4 + phase) * adc_period + 0.6;
+      #(release_at - 2.0 - $realtime);
+      pulse_reset(DOMAIN_DAC, 2.0);
+      repeat (30) @(posedge apb_clk);
+      wait_out_of_reset(0);
+      write_ok(PILOT_EN, 32'h5);
+      repeat (100) @(posedge dac_clk);
+
+      time_first_update(latency);
+      note($sformatf("dac reset released %0d adc_clk cycles into the window grid: first update after %0.3f ns", phase, latency));
+      if (latency > worst)
+        worst = latency;
+      if (latency > 30 * adc_period + 16 * dac_period + dac_period)
+        fail($sformatf("tracking latency %0.3f ns at grid phase %0d exceeds 30 adc_clk and 16 dac_clk cycles", latency, phase));
+    end
+    note($sformatf("first update after a dac reset: at most %0.3f ns over ten grid phases", worst));
+  endtask
+
   task automatic test_estimator();
     reset_all();
     estimator_capture();
@@ -632,6 +741,7 @@
     estimator_offsets("est_n128", 128);
     estimator_offsets("est_n256", 256);
     estimator_tracking();
+    estimator_latency_phases();
   endtask
   // closed loop through a model of the analog loopback
 
@@ -1404,6 +1514,53 @@
     read_expect(EST_CTRL, 0);
   endtask
 
+  // scan entry in the middle of a correction transfer
+  // scan_mode rises 0.6 ns after each adc_clk edge of the update's path, so that in some trial the dac clock
+  // stops one cycle before the adc clock launches the request; the request must then wait for the dac side,
+  // and back in func the correction in effect is the latest (interface manual, Modes and Tracking loop)
+  task automatic scan_entry_corrections();
+    logic [31:0] earlier [2];
+    logic [31:0] latest [2];
+    logic [31:0] in_effect [2];
+    longint last_sample;
+    real rise_at;
+    start_known_windows(1, 32'h0400_0400);
+    write_ok(TRK_CTRL, 3);
+    for (int cycle = 0; cycle < 32; cycle++) begin
+      if (cycle > 0)
+        start_known_windows(0, 32'h0400_0400);
+      last_sample = next_window_end(adc_count + 8);
+      wait_adc_count(last_sample + 60);
+      read_ok(CORR0, earlier[0]);
+      read_ok(CORR1, earlier[1]);
+
+      last_sample = next_window_end(adc_count + 8);
+      wait_adc_count(last_sample - 4);
+      rise_at = adc_edge_ns[(last_sample - 4) % HISTORY] + (cycle + 4) * adc_period + 0.6;
+      #(rise_at - $realtime);
+      scan_mode = 1;
+      #100.0;
+      wait (apb_clk == 1'b0);
+      scan_mode = 0;
+      #50.0;
+
+      write_ok(EST_CTRL, 0);
+      #300.0;
+      read_ok(TRK_CORR0, latest[0]);
+      read_ok(TRK_CORR1, latest[1]);
+      read_ok(CORR0, in_effect[0]);
+      read_ok(CORR1, in_effect[1]);
+      for (int band = 0; band < 2; band++) begin
+        if (latest[band] == earlier[band])
+          fail($sformatf("scan entry %0d cycles after a window end: band %0d correction unchanged, so no transfer was cut",
+                         cycle, band));
+        if (in_effect[band] !== latest[band])
+          fail($sformatf("scan entry %0d cycles after a window end: band %0d correction in effect %h, latest %h",
+                         cycle, band, in_effect[band], latest[band]));
+      end
+    end
+  endtask
+
   // scan entry with scan_mode ahead of scan_en
   task automatic test_scan_ordered();
     int origin [2];
@@ -1538,4 +1695,6 @@
     read_expect(GAIN, 32'h1357_2468);
     write_ok(PILOT_FREQ + 4, 32'h1234_5678);
     read_expect(PILOT_FREQ + 4, 32'h1234_5678);
+
+    scan_entry_corrections();
   endtask
