@@ -630,7 +630,8 @@ not from the RTL. The testbench compares the output samples and register reads w
        ``run`` = 0, the entry index wrap, the pilots across every plan change
    * - ``estimator``
      - Goertzel, CORDIC, error and PI results against the model, capture with full flags, slow reads while windows run,
-       the skip count, the resend after a dac reset, and the tracking-loop latency as a figure
+       the skip count, the resend after a dac reset, the tracking-loop latency as a figure, and the latency of the first update
+       after a dac reset at ten phases of the window grid
    * - ``track``
      - the closed loop through a model of the analog loopback, and a muted pilot
    * - ``track_r5``
@@ -638,7 +639,10 @@ not from the RTL. The testbench compares the output samples and register reads w
    * - ``reset_apb``, ``reset_dac``, ``reset_adc``
      - each reset alone, as a 2 ns pulse and as a long one, in mid-traffic and during an access to its domain, and an access in the first cycle after the reset ends
    * - ``scan``
-     - shift, two captures and the return to func at the ports: nothing changes in shift, exactly two steps one period apart in each capture
+     - entry with ``scan_mode`` and ``scan_en`` rising together, shift, two captures and the return to func at the ports:
+       nothing changes in shift, exactly two steps one period apart in each capture
+   * - ``scan_ordered``
+     - entry with ``scan_mode`` first, and a correction transfer cut by a ``scan_mode`` excursion at every ``adc_clk`` cycle of its path
 
 Scripts in the project cover what the sign-off command does not measure.
 
