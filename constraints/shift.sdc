@@ -59,21 +59,16 @@ set_max_delay 2000 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_pin
 set_false_path -hold -from [get_clocks adc_clk] -to [get_pins u_occ_adc.u_scan_gate.u_icg/ENA]
 
 # shift enables
-# Each controller raises the shift enable of its flops once functional_stopped is set, a few functional cycles
-# after scan_en rises, and the tester leaves 40 ns before the next scan_clk edge. The path is bounded at 5 ns.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks dac_clk] -through [get_pins u_occ_dac.u_shift_and/Y]
-# The shift enable falls with scan_en, before functional_stopped can fall, so no hold requirement comes from dac_clk.
-set_false_path -hold -from [get_clocks dac_clk] -through [get_pins u_occ_dac.u_shift_and/Y]
-# The adc controller's shift enable is bounded the same way.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks adc_clk] -through [get_pins u_occ_adc.u_shift_and/Y]
-# As for the dac controller, it falls with scan_en.
-set_false_path -hold -from [get_clocks adc_clk] -through [get_pins u_occ_adc.u_shift_and/Y]
+# Each controller's stopped flag is 1 from before the first scan_clk edge that the tester rules allow in shift until
+# scan_en falls, so the shift enable of the dac and adc flops is 1 throughout shift, as scan_en is at the APB flops.
+# Its rise at the entry to shift is bounded in the flow's constraints and checked in tests/occ.
+set_case_analysis 1 [get_pins {u_occ_dac.u_shift_and/Y u_occ_adc.u_shift_and/Y}]
 
 # crossings
 set apb_data_pins [get_pins -of_objects $apb_domain -filter "lib_pin_name == D"]
 set dac_data_pins [get_pins -of_objects $dac_domain -filter "lib_pin_name == D"]
 set adc_data_pins [get_pins -of_objects $adc_domain -filter "lib_pin_name == D"]
-# In shift every domain runs on scan_clk, and scan_en = 1 selects SI at every scan flop, so a D pin never captures
+# In shift every domain runs on scan_clk, and SE = 1 selects SI at every scan flop, so a D pin never captures
 # what another domain sends. The reset synchronizers are not scan flops, but no other domain reaches their D pins.
 # The clock trees of the domains are not balanced against each other, so these D paths are kept out of hold.
 set_false_path -hold -from $apb_domain -to $dac_data_pins
@@ -87,3 +82,11 @@ set_false_path -hold -from $adc_domain -to $apb_data_pins
 set_false_path -hold -from $adc_domain -to $dac_data_pins
 # SI is selected at every adc flop in shift, so a D path from the dac domain is not captured.
 set_false_path -hold -from $dac_domain -to $adc_data_pins
+
+# functional inputs
+# For the same reason the D pins that the loopback and APB inputs reach capture nothing in shift. tests/scan traces
+# every scan flop's SE to scan_en or to its controller's shift enable. The inputs are timed from scan_clk's mean
+# arrival, while the adc tree in shift runs about 60 ps later, so these D paths are kept out of hold too.
+set_false_path -hold -from [get_ports adc_data*] -to $adc_data_pins
+# The APB inputs reach only APB flops, which select SI in shift.
+set_false_path -hold -from $apb_inputs -to $apb_data_pins

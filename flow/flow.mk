@@ -2,7 +2,9 @@ FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
 FLOW_SDC ?= $(firstword $(wildcard constraints/flow.sdc constraints/func.sdc))
 FLOW_RTL := $(sort $(wildcard rtl/*.v))
-FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*))
+# The flow reads only its own SDC and what that sources, so the mode
+# constraints of sign-off can change without a new layout.
+FLOW_CONSTRAINTS := $(FLOW_SDC) constraints/common.tcl
 FLOW_COMMON := flow/libraries.tcl flow/settings.tcl $(FLOW_CONSTRAINTS)
 
 # The platform sets its own dont-use list, so this one goes on make's
