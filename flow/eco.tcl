@@ -37,6 +37,35 @@ foreach unit {occ_dac occ_adc} {
     lappend missed controller_clocks
   }
 }
+
+# clock leaves
+# Sign-off allows 60 ps of slew at a register's clock pin at the typical
+# corner, which these parasitics read about 7% higher at the slow corner. A
+# leaf whose sinks pass 55 ps here is split: the loads more than 30 um from
+# its driver get a buffer of their own beside them, one for each side. The
+# uniform placement spread an APB leaf over 77 um, and its far end read
+# 63.7 ps at sign-off (run r3).
+set slow_leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$worst > 55.0} {
+    lappend slow_leaves $net
+    puts $report [format "clock leaf %s: %.1f ps at its slowest sink" [$net getName] $worst]
+  }
+}
+if {[llength $slow_leaves]} {
+  lappend missed clock_slew
+}
 # ECO_FORCE=1 takes the repair path on a database that misses nothing.
 if {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"} {
   lappend missed forced
@@ -80,6 +109,52 @@ global_route -start_incremental
 
 source [file dirname [info script]]/controller_clocks.tcl
 buffer_controller_clocks $report
+
+set split 0
+foreach net $slow_leaves {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set sides [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set dx [expr {$x - $driver_x}]
+    set dy [expr {$y - $driver_y}]
+    if {abs($dx) + abs($dy) <= [ord::microns_to_dbu 30]} {
+      continue
+    }
+    if {abs($dx) >= abs($dy)} {
+      set side [expr {$dx > 0 ? "east" : "west"}]
+    } else {
+      set side [expr {$dy > 0 ? "north" : "south"}]
+    }
+    dict lappend sides $side $iterm
+  }
+  dict for {side iterms} $sides {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_split_$split -net_name clock_split_${split}_net
+    puts $report [format "clock_split_%d: %d %s loads of %s, placed at (%.1f, %.1f)" $split [llength $iterms] $side [$net getName] $x $y]
+    incr split
+  }
+}
 
 # Slew is repaired with a margin, since sign-off's parasitics read up to 4%
 # over the fast corner's limit where these read under it (run r1).
