@@ -82,11 +82,3 @@ set_false_path -hold -from $adc_domain -to $apb_data_pins
 set_false_path -hold -from $adc_domain -to $dac_data_pins
 # SI is selected at every adc flop in shift, so a D path from the dac domain is not captured.
 set_false_path -hold -from $dac_domain -to $adc_data_pins
-
-# functional inputs
-# For the same reason the D pins that the loopback and APB inputs reach capture nothing in shift. tests/scan traces
-# every scan flop's SE to scan_en or to its controller's shift enable. The inputs are timed from scan_clk's mean
-# arrival, while the adc tree in shift runs about 60 ps later, so these D paths are kept out of hold too.
-set_false_path -hold -from [get_ports adc_data*] -to $adc_data_pins
-# The APB inputs reach only APB flops, which select SI in shift.
-set_false_path -hold -from $apb_inputs -to $apb_data_pins

@@ -15,6 +15,19 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_BUILD)/$::env(FLOW_SPEF)
 }
 
+# shift port budgets
+# In shift the functional inputs keep their budgets, counted from the mean
+# arrival of scan_clk, which runs about 60 ps ahead of the adc tree in shift.
+# The flow's constraints time them against the functional clocks only, so
+# hold from adc_data missed by 10.2 ps at FF in shift (run r4). The budgets
+# are added here, and the repair below sees them.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 800 -add_delay [get_ports adc_data*]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports adc_data*]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$outside -max 5000 -add_delay $apb_inputs
+set_input_delay {*}$outside -min 0 -add_delay $apb_inputs
+
 set report [open $reports/eco.txt w]
 puts $report "before the ECO, extracted parasitics"
 slack_table $report
