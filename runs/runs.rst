@@ -144,3 +144,21 @@ over every mode and corner.
      - 0 router violations
      - 
      - DRT-1231 provoked and recovered; the macro stop turns down three bad inputs (`e1-eco-recovery.rst`)
+   * - r3
+     - GDS on the RTL-freeze outline, full sign-off
+     - +15.5 (sign-off, all modes)
+     - 0
+     - -10.2 (shift, FF)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,475
+     - drop 2.29% and 2.42%, gate-level scan passes; trunk rule off the clock ports' nets; shift fails crossings, hold and clock slew (`r3-frozen-outline.rst`)
+   * - r4
+     - r3 through the ECO stage again, sign-off without gatesim, DRC and mutants
+     - +15.5 (sign-off, all modes)
+     - 0
+     - +5.2 (sign-off, all modes)
+     - 0
+     - not run
+     - 
+     - clock leaves split, clocks pass; cutting hold from the inputs in shift fails constrained (`r4-clock-leaves.rst`)
