@@ -33,11 +33,12 @@ The first line of each view names the script that wrote it and the database it c
      - ``varazze_awg.v`` (logic cells, with the scan chains) and ``varazze_awg_physical.v`` (fill, decap and tap cells and supply connections included)
      -
    * - SPEF
-     - parasitics extracted from the final layout
-     - FIG_SPEF_CORNERS
+     - parasitics extracted from the final layout by the flow's OpenRCX run
+     - SS and FF, two files with the same RC, since the kit has one rule set
    * - SDC
-     - one file a mode, written after the clock trees, with every port delay resolved to a number
-     - func, shift, capture
+     - written after the clock trees, with every port delay resolved to a number, which holds that corner's clock arrival at the reference register;
+       each exception names the file and section where its reason is written
+     - func, shift and capture, each at SS and FF (six files)
    * - Liberty
      - timing model of the ports in func
      - SS (0.63 V, 100 C) and FF, one file each
@@ -49,7 +50,10 @@ The first line of each view names the script that wrote it and the database it c
      - TT, func
 
 Each Liberty view is written in a session that has only that corner loaded, because with several corners loaded the fast view gets the slow clock-to-output and hides hold at the top.
-The views are written from constraints without a driving cell on the clock ports, so no arc contains a driver from outside the block.
+The views are written from constraints without a driving cell, so no arc contains a driver from outside the block, and input arcs assume a sharp edge at the pin.
+The models carry no OCV derate, so the chip top applies its own. Their hold figures at the outputs are optimistic, because the writer keeps only the late clock-to-output delay
+(by up to FIG_LIB_HOLD), so the chip top must subtract that margin or time hold at the outputs with the block's SDC.
+The reset ports' arcs come from the SDC's assertion bounds, which are the requirement. Shift and capture have SDCs but no Liberty model.
 How each view was checked is listed in the README (Hand-off views).
 
 The kit's SRAM macros have an abstract and a typical timing view but no layout, so their layout must come from the chip top.

@@ -386,7 +386,7 @@ the first synthesis at ``FIR_TAPS`` = 3 gave 11,319 um2 (96,696 cells), so the o
 With a core height H, a width of 1.6 H and a keep-out of (H/3) squared, the free area is 1.489 H squared.
 The plan's estimate gave H = 123.6 um (198 by 124 um). The synthesized area gives H = 151.7 um, and ``flow/floorplan.tcl``
 makes the die 245.4 um by 153.4 um with a keep-out of 51.0 um on a side, including a margin of four rows (1.08 um) around the core.
-The outline is fixed at RTL freeze from the routed cell area of the first full pass.
+The outline is fixed at RTL freeze from the routed cell area of the first full pass, and runs from r3 on use it.
 
 The routed design of run r2 has 12,630 um2 of standard cells (taps, buffers and clock cells included, fill and decap left out)
 and 5,155 um2 of macros, 51.9% of the first outline's core less keep-out. At 53% the core less keep-out must be 33,557 um2.
@@ -409,9 +409,9 @@ Macros and logic
 Data flow from north to south.
 ``u_seg_ram0`` is flush with the west and north core edges, mirrored so that its pins face east into band 0.
 ``u_seg_ram1`` is flush with the north edge just west of the strip above the keep-out, with its pins facing west into band 1.
-On the synthesized outline its pin face is at about x = 177 um, and that of ``u_seg_ram0`` at 17.8 um.
+On the RTL-freeze outline its pin face is at x = 175.574 um, and that of ``u_seg_ram0`` at 17.800 um.
 
-The centre column stands midway between the two pin faces, at x = 97.7 um on the synthesized outline, not at the die centre.
+The centre column stands midway between the two pin faces, at x = 96.687 um, not at the die centre.
 It holds ``u_plan_ram`` and ``u_seq_ram`` side by side at the north edge, with the sequencer, the APB bridge and the access channels below them.
 The plan memory faces west and the sequence table east, so that their pin fields use different channels.
 With the column at the die centre, band 1 would get under half of band 0's area (about 4,300 against 9,100 um2).
@@ -419,7 +419,7 @@ The plan word is read once an entry, ahead of the entry, so its route to the far
 Band 0 fills the area between ``u_seg_ram0`` and the column, and band 1 the area between the column and ``u_seg_ram1``,
 each ending in its output registers along its part of the south edge.
 
-The estimator fills the strip above the keep-out (51.0 um by 102 um on the synthesized outline), next to the loopback port.
+The estimator fills the strip above the keep-out (50.5 um by 101 um on the RTL-freeze outline), next to the loopback port.
 Its two capture memories stand side by side at the strip's north edge, which leaves the strip's lower part to the estimator logic.
 ``u_cap_ram0`` is at the strip's west side with its pins facing east, and ``u_cap_ram1`` at the east core edge with its pins facing west,
 so that the estimator logic lies between their pin faces and above the keep-out.
@@ -491,7 +491,7 @@ The IR analysis feeds the mesh at the bump sites that the integration notes requ
 Clock trees
 ~~~~~~~~~~~
 
-The ``dac_clk`` pin is on the keep-out's west face, at about (157, 21) um.
+The ``dac_clk`` pin is on the keep-out's west face, at about (192.3, 25.2) um on the RTL-freeze outline.
 The farthest sink is the clock pin of ``u_seg_ram0`` near the north-west corner, about 243 um away in Manhattan distance,
 and the insertion target includes the controller, in func and capture from ``dac_clk`` and in shift from ``scan_clk``.
 A controller at the pin (about 70 ps) followed by a 300 ps tree would give about 370 ps, over the target.
@@ -502,7 +502,7 @@ The planned split is 80 ps from the pin to the controller, 55 ps in the controll
 335 ps in all, which leaves 15 ps of margin.
 Controller gates and clock buffers are SLVT, and clock wires are estimated on M5 and M6, because the platform's default clock-wire resistance is well above that of M5.
 
-The adc controller sits at the branch point of its own tree, near the centre of the ``adc_clk`` registers, at about (160, 99) um.
+The adc controller sits at the branch point of its own tree, near the centre of the ``adc_clk`` registers, at about (157.6, 97.6) um on the RTL-freeze outline.
 It was first placed at the ``adc_clk`` pin on the east edge, but the domain's registers spread from x = 23 to 243 um (run p5),
 so in shift ``scan_clk`` had to come about 200 um from its pin to the controller before a tree that already spanned the die,
 and shift insertion came to 431 ps against 350 (run c1).

@@ -42,10 +42,9 @@ Domains
 The chains are shared out among the domains by their flip-flop counts, so the allotment can change with a rebuild.
 The chain file of the delivered database is binding (see Machine-readable form).
 
-In run r2 every scan flip-flop takes its shift enable from ``scan_en``.
-In a database built by the present flow, the dac and adc flip-flops take it from their controller's ``u_shift_and`` instead,
-which raises it only once the domain's functional clock has stopped. The chain file names the source of each chain.
-The protocol below holds for both.
+The dac and adc flip-flops take their shift enable from their controller's ``u_shift_and``,
+which raises it only once the domain's functional clock has stopped, and the APB flip-flops take ``scan_en``.
+The chain file names the source of each chain's shift enable.
 
 Signals
 -------
@@ -96,17 +95,22 @@ Entry
 -----
 
 1. Start in func, with ``scan_mode``, ``scan_en`` and ``scan_clk`` at 0 and ``dac_clk`` and ``adc_clk`` running for at least eight cycles.
-2. Raise ``scan_mode`` with ``scan_en`` at 0. Each controller passes up to three more functional edges and then stops its functional clock.
-   The APB clock mux changes to ``scan_clk`` at once.
-3. Raise ``scan_en`` at least 50 ns later.
-4. Give the first ``scan_clk`` rising edge at least 40 ns after ``scan_en`` rose.
+2. Raise ``scan_mode``, with ``scan_en`` at 0 or together with it. Each controller passes up to three more functional edges and then stops
+   its functional clock. The APB clock mux changes to ``scan_clk`` at once.
+3. If ``scan_en`` is still 0, raise it at least 50 ns later.
+4. Give the first ``scan_clk`` rising edge at least 40 ns after the last change of ``scan_mode`` or ``scan_en``.
 
 ``scan_mode`` and ``scan_en`` change only while ``scan_clk`` is low, and no ``scan_clk`` rising edge comes within 40 ns after either changes.
 This wait lets each controller close one side of its clock selection before the other opens.
+The dac and adc flip-flops take their shift enable from their controller, which raises it only once the functional clock has stopped,
+so the functional edges that follow a joint rise capture instead of shifting. On a joint rise ``apb_clk`` must not rise in the nanosecond before it,
+because the APB flip-flops take ``scan_en`` directly (interface manual, Modes).
 
-A database whose dac and adc flip-flops take their shift enable from the controller also tolerates a joint rise of ``scan_mode`` and ``scan_en``,
-because the functional edges that the controllers still pass then find the shift enable at 0 and capture instead of shifting.
-The netlist of run r2 does not, and its gate-level run of the bench's ``scan`` case fails for that reason. The protocol keeps the order above.
+Exit
+----
+
+Lower ``scan_en`` first, keep it low for at least 40 ns, and then lower ``scan_mode``. Each controller passes its first functional edge
+three functional cycles after ``scan_mode`` falls, and the wait lets the shift enable fall at every flip-flop before it.
 
 Shift
 -----

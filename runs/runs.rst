@@ -155,9 +155,9 @@ over every mode and corner.
      - drop 2.29% and 2.42%, gate-level scan passes; trunk rule off the clock ports' nets; shift fails crossings, hold and clock slew (`r3-frozen-outline.rst`)
    * - r4
      - r3 through the ECO stage again, sign-off without gatesim, DRC and mutants
-     - +15.5 (sign-off, all modes)
+     - met (sign-off, all modes)
      - 0
-     - +5.2 (sign-off, all modes)
+     - met (sign-off, all modes)
      - 0
      - not run
      - 
