@@ -5,7 +5,7 @@ Varazze-AWG integration notes
 the outline fixed at RTL freeze. The ``dac_clk`` PLL belongs to the chip top and is placed in the keep-out in the block's south-east corner,
 where it drives the ``dac_clk`` pin on the keep-out's west face.
 The ports and their behaviour are defined in the interface manual, the physical plan and the targets in the specification,
-and the scan procedure in the test protocol. Figures below are from run FIG_RUN unless another run is named.
+and the scan procedure in the test protocol. Figures below are from run r5 unless another run is named.
 
 Hand-off views
 --------------
@@ -123,19 +123,19 @@ Clocks
    * - ``dac_clk``
      - the PLL, through the keep-out's west face
      - 1.0 ns
-     - FIG_INS_DAC
+     - 293.3 ps (271.9 ps in shift, from ``scan_clk``)
    * - ``adc_clk``
      - the loopback ADC, which launches ``adc_data`` on it; no relation to ``dac_clk`` is assumed
      - 2.0 ns
-     - FIG_INS_ADC
+     - 327.4 ps (367.1 ps in shift, from ``scan_clk``, over the 350 ps target)
    * - ``apb_clk``
      - the system fabric, asynchronous to both other clocks
      - 10 ns
-     - FIG_INS_APB
+     - not a target; the Liberty model gives it
    * - ``scan_clk``
      - the tester through the chip top, held low when no tester drives it
      - 10 ns (at most 100 MHz)
-     - FIG_INS_SCAN
+     - see ``dac_clk`` and ``adc_clk`` in shift
 
 Insertion is counted from the pin to the registers, controller included. Each clock's jitter must stay within its setup uncertainty
 (30 ps for ``dac_clk``, 50 ps for ``adc_clk``, 300 ps for ``apb_clk`` and ``scan_clk``). A source with more jitter needs a new sign-off.
@@ -188,7 +188,7 @@ The minimum input and output delays are 0 in every mode.
      - as in func
 
 In shift the functional ports carry shift data that nothing outside samples, and they keep their functional budgets against ``scan_clk``.
-The DAC and marker outputs leave one balanced group of 50 port registers, which sign-off measured within FIG_DAC_GROUP of each other.
+The DAC and marker outputs leave one balanced group of 50 port registers, which sign-off measured within 22.6 ps of each other.
 
 Resets
 ------
@@ -214,7 +214,7 @@ The test protocol gives the procedure, and the interface manual (Modes) the rule
 * Each controller gives its launch and capture pulse pair at the functional period, 16 ns of functional cycles after the synchronized fall of ``scan_en``.
   The APB domain captures on one ``scan_clk`` pulse.
 
-The 16 chains start at ``scan_in`` and end at ``scan_out`` on the north edge: FIG_CHAINS.
+The 16 chains start at ``scan_in`` and end at ``scan_out`` on the north edge: 10 dac chains of 514 flip-flops (``scan_in[0]`` to ``scan_in[9]``), 4 adc chains of 474 and one of 475 (``scan_in[10]`` to ``scan_in[14]``), and one APB chain of 637 (``scan_in[15]``), so a load takes 637 ``scan_clk`` cycles.
 Each chain holds registers of one domain, every stage inverts, and the scan view lists each chain's flip-flops in order.
 Scan leaves the registers and the memory contents undefined.
 After a scan session all three resets must be asserted with ``scan_mode`` at 0, since the internal resets are held inactive while ``scan_mode`` is 1,
@@ -261,9 +261,9 @@ sign-off configuration's ``[power]`` sources.
 Power and memories
 ------------------
 
-At the workload (bench run ``workload``, TT, func) the block draws FIG_POWER. The SRAMs' share of it is an estimate:
+At the workload (bench run ``workload``, TT, func) the block draws 48.9 mW. The SRAMs' share of it is an estimate:
 sign-off adds the macro powers of the locked limits (4 mW a segment memory, 3 mW for the plan memory, 1 mW each for the others)
-to the power that the memories' own Liberty gives, so they count FIG_SRAM_POWER. The static drop uses the same figures.
+to the power that the memories' own Liberty gives, so they count 28.2 mW. The static drop uses the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -280,4 +280,12 @@ Timing figures of paths through the memories, the memories' power and the drop a
 Not signed off
 --------------
 
-FIG_OPEN
+Sign-off judges the block as one flat layout. These items are outside what it judged, or missed:
+
+* The ``adc_clk`` insertion in shift at the slow corner is 367.1 ps, over the project's 350 ps target (README, Status).
+  The chip top's shift timing against ``scan_clk`` uses the SDC and Liberty views, which carry the real figure.
+* The SRAMs have no layout, so DRC and LVS inside the six macro areas are the chip top's (Hand-off views).
+* DRC ran on 80 of the die's 400 windows, as the sign-off command samples them.
+* The SRAM timing, power and drop figures are estimates from typical-only views and the limits' macro powers (Power and memories).
+* The margin of a joint rise of ``scan_mode`` and ``scan_en`` in the APB domain against an ``apb_clk`` edge is not timed in any mode (Scan and tester rules).
+* The drop between the chip's supply and the bumps adds to the block's 2.42% and is not part of it.

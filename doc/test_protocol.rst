@@ -19,7 +19,7 @@ Domains
      - Clock unit
      - Shift clock
      - Capture clock
-     - Chains in run r2
+     - Chains in run r5
    * - dac
      - ``dac_clk``, 1 ns
      - ``u_occ_dac``
@@ -115,14 +115,14 @@ three functional cycles after ``scan_mode`` falls, and the wait lets the shift e
 Shift
 -----
 
-A load takes as many ``scan_clk`` cycles as the longest chain (637 in run r2).
+A load takes as many ``scan_clk`` cycles as the longest chain (637 in run r5).
 A shorter chain takes the difference as padding at the start of its bits.
 ``scan_out[k]`` shows the state of the last flip-flop before the first rising edge, so the unload of one pattern overlaps the load of the next.
 
 The chain file gives each flip-flop's position from ``scan_in`` and two polarities.
 The load polarity says whether the flip-flop's state is the bit applied at ``scan_in`` or its inverse,
 and the unload polarity whether the bit seen at ``scan_out`` is the state or its inverse.
-A chain with an odd number of stages returns its bits inverted at ``scan_out`` (chains 14 and 15 in run r2).
+A chain with an odd number of stages returns its bits inverted at ``scan_out`` (chains 14 and 15 in run r5).
 
 Capture
 -------

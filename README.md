@@ -14,13 +14,53 @@ plan and sequence memories in the centre column, estimator and capture memories 
 
 ## Status
 
-{{STATUS}}
+**Release 1.0** is commit {{RELEASE_COMMIT}}. The design is signed off on the RTL-freeze outline in run r5:
+{{RELEASE_VERDICT}}
+Every check of the design passes in func, shift and capture at SS, TT and FF on extracted parasitics, the die area meets its goal,
+and `signoff/pending` is empty. One target of the project's own checks is missed: the `adc_clk` insertion in shift at the slow corner reads 367.1 ps
+against 350 ps (below), so the sign-off is open on that target.
+
+Closed in this pass: the outline fixed at RTL freeze is laid out (52.9% utilization); static IR drop is 2.29% and 2.42% with the bump array that
+the integration notes now require and a dense M8 and M9 grid (was 5.52% and 5.75%); the bench run `scan` passes on the final netlist after the
+shift-enable hold-off; the ECO stage recovers from DRT-1231; the flow's macro stop has its bad input; the surviving mutants have better tests or
+an argument below; `tests/occ` catches the missing interlock on the dac side too; the hand-off views are built and checked.
+
+Open:
+- `adc_clk` insertion in shift at SS, 367.1 ps against 350 ps (`make clock-check` on run r5). The ECO stage's clock-leaf split put a buffer level
+  in front of seven sinks of one adc leaf; at run r3, before the split, the same tree read within the target. The fix is to clone the leaf's driver
+  next to the far loads, on the leaf's parent net, instead of adding a level; it is not made in this release.
+- `make signoff` has not run as one command from a clean checkout of the release commit. Two such runs were started (on `233ba8c` and `b744000`)
+  and stopped when the working build showed a failure that they would repeat; run r5 is `make signoff` on the working build of commit `875685a`,
+  with every stage up to date except the ECO stage onwards. CI passed on a clean clone of `7887683` with an empty HOME (7 passed, 0 failed).
+- The flow's constraints do not carry the shift-mode budgets of the functional inputs; the ECO stage adds them before its repair.
 
 **RTL freeze.** The RTL was frozen at commit `3f0f516`. It changed once after the freeze, in `843ba63`: each clock controller holds its domain's
 shift enable off until it has stopped the functional clock, because the bench run `scan` failed on the final netlist of run r2 (design review T1).
 The outline fixed at the freeze, 242.784 x 151.740 um (36,840 um2), is laid out from run r3 on.
 
-{{TARGETS}}
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Throughput | 1 sample per band per `dac_clk` cycle (1000 per kcycle) | 1000 samples per kcycle, every sample equal to the model | bench `workload`, sign-off run r5 |
+| Tracking latency | 30 `adc_clk` + 16 `dac_clk` cycles (76 ns) | 57.25 ns (at most 57.25 ns over ten window-grid phases) | bench `estimator`, sign-off run r5 |
+| Setup, all modes, SS, TT and FF | 0 ps | +15.5 ps worst (func and capture, SS) | sign-off run r5 (extracted) |
+| Hold, all modes, SS, TT and FF | 0 ps | +3.1 ps worst (shift, FF) | sign-off run r5 (extracted) |
+| Skew per fast domain, func, shift and capture, SS and FF | 80 ps | at most 39.8 ps (`dac_clk`) and 74.9 ps (`adc_clk`) | `make clock-check` on run r5, extracted |
+| Insertion per fast domain, controller included | 350 ps | `dac_clk` at most 293.3 ps; `adc_clk` 327.4 ps in func and capture, **367.1 ps in shift at SS (miss)** | `make clock-check` on run r5, extracted |
+| DAC output register group | balanced | 50 registers within 22.6 ps | `make clock-check` on run r5 |
+| Clock slew at the registers | 60 ps at TT | 39.5 ps | sign-off run r5 |
+| SLVT share | at most 35% of cells | 14.8% (15,262 of 102,778 cells) | `make flow-check` on run r5 |
+| Utilization (cells and macros over core less keep-out) | 53% | 52.9% (12,592 um2 of cells, 5,155 um2 of macros, 33,551 um2) | `make flow-check` on run r5 |
+| Die area | at most 36,850 um2 | 36,840 um2 (242.784 x 151.740 um) | sign-off run r5 |
+| Static IR drop | 3% per rail | 2.29% on `VDD`, 2.42% on `VSS`, both at `u_seq_ram` | sign-off run r5 |
+| DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows; SRAMs as black boxes); 0 router violations | sign-off run r5 |
+| Power | none stated | 48.9 mW at the workload (SRAMs 28.2 mW, an estimate) | sign-off run r5 |
+| Scan chains | 16, one domain each, lengths within 10% per domain | 10 dac (514 flops), 5 adc (474 to 475), 1 apb (637) | `make flow-check` on run r5 |
+| Scan shift | every chain shifts its pattern, also after a capture and after a joint entry | pass: 10 x 514, 4 x 474, 1 x 475 and 1 x 637 flops in three shifts; on both entries no domain clock edge found the shift enable at 1 | `tests/scan` on run r5 |
+| Clock controller pulses | two full-width pulses per capture, no short pulse, no functional edge while shifting | pass, with every fault turned down | `tests/occ` |
+| Four-state reset | no control output unknown after reset | pass | `tests/fourstate` |
+| Gate simulation | every bench run on both netlists | 22 of 22 | sign-off run r5 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off run r5 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | sign-off run r5 |
 
 Runs are listed in `runs/runs.rst`, with a record of each in `runs/` (i1 bump array and grid, p6 placement density, e1 ECO recovery,
 r3 the first routed run on the frozen outline, r4 the signed-off run). Run r4 is the flow of commit `b744000` at 8 threads; r3 is the same flow
@@ -37,7 +77,34 @@ The views are built, not committed. What they contain is described in the integr
 
 ## Known weaknesses and departures from the plan
 
-{{WEAKNESSES}}
+- Mutants that survive the bench (29 of 30 caught, 16 of 20 in control). Each was read against the specification, and none changes a behaviour that it states:
+  - `word_tx.v:51`, `pending` never clears: the sender resends its held word every 10 `adc_clk` cycles. A new correction waits for the transfer in flight,
+    which adds at most 18 ns; on a copy of the RTL with this change the first update took 57.25 to 75.25 ns over ten grid phases, against 76 ns allowed.
+    A repeated word loads a value the receiver already holds.
+  - `apb_bridge.v:70`, `penable_q` resets to 1: it is read only ANDed with `psel_q`, which resets to 0, and both reload from the ports at the first edge after reset.
+  - `cordic_vector.v:60`, `valid_pipe` not cleared by reset: its input is held at 0 by the same reset, which lasts at least 18 `adc_clk` cycles, longer than the 8-stage pipe.
+  - `sequencer.v:32`, `slot_q` resets to 2: the four-cycle frame of the dac domain moves against the end of the reset, and the specification fixes no cycle between a `run` write and the first sample.
+  - `sim/fakeram7_64x256.v:20`, `ce_in` stuck at 1 in the plan memory model: `we_in` is raised only together with `ce_in`, and the wrapper loads its read register only after a read.
+- Two of the new mutant catches are narrow: the `done` reset is caught by 0.25 ns at one grid phase of the `estimator` run, and the correction sender's
+  condition in one trial of 32 of `scan_ordered`. A change to the bench's clock offsets or the pipeline depth could lose them.
+- The bench's `scan` and `scan_ordered` runs pass through shift without `scan_clk` pulses, because the RTL has no chains; the shift path itself is
+  covered by the scan shift simulation on the netlist. `tests/occ` and `tests/scan` have no delays, so SE timing rests on static timing.
+- A joint rise of `scan_mode` and `scan_en` is safe in the APB domain only if `apb_clk` does not rise in the nanosecond before it (design review T3);
+  no sign-off mode times that margin and no test covers it. The return to func relies on the tester rule that `scan_mode` falls 40 ns after `scan_en` (T2).
+- The ECO stage's clock-leaf split uses 55 ps at the slow corner as a stand-in for sign-off's 60 ps at TT, a ratio read on one run (r3).
+  Its DRT-1231 recovery ran once on a provoked case (run e1); the stop after a repeated net has not run.
+- The shift-mode budgets of the functional inputs are added in the ECO stage, not in the flow's constraints, so their hold is repaired only after routing.
+- The `adc_clk` controller stands at the centre of its registers, not at its pin as the plan had it, and each controller's own registers get a clock buffer at global route.
+- The IR feed points are the bump sites moved onto the nearest M9 strap of their rail, by up to 8.3 um, each fed as one point; the chip's drop to the bumps adds to the block's.
+- Power and IR drop count each SRAM at its Liberty power plus the limits' macro power, as sign-off adds them, so the memories' share (28.2 mW of 48.8) is an estimate.
+- DRC ran on 80 of the die's 400 windows, as the command samples them, and the SRAMs have no layout; LVS traced the metal to the cells' pins with the SRAMs as black boxes.
+- In shift, hold is not checked on D paths between domains, because SE selects SI at every scan flop; `tests/scan` traces every scan flop's SE source.
+- SLVT is allowed in the logic (the plan kept it for the clock network): with it the placed `dac_clk` slack is +41 ps, without it -41 ps.
+- `FIR_TAPS` is 3 and the planned size was corrected to about 100,000 cells (specification, Size), with the chains 10 dac, 5 adc and 1 apb.
+- The Liberty models hold no OCV derate, their input arcs assume a sharp edge, and their hold figures at the outputs are optimistic (integration notes, Hand-off views);
+  no TT model and no shift or capture model is delivered.
+- The LEF gives the bump feed points as properties, which tools ignore, and its route check places the block alone, without the PLL or the chip's bumps.
+  The test protocol's machine-readable form is the project's own JSON, and no ATPG tool has read it.
 
 ## Tools
 
