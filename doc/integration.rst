@@ -52,7 +52,7 @@ The first line of each view names the script that wrote it and the database it c
 Each Liberty view is written in a session that has only that corner loaded, because with several corners loaded the fast view gets the slow clock-to-output and hides hold at the top.
 The views are written from constraints without a driving cell, so no arc contains a driver from outside the block, and input arcs assume a sharp edge at the pin.
 The models carry no OCV derate, so the chip top applies its own. Their hold figures at the outputs are optimistic, because the writer keeps only the late clock-to-output delay
-(by up to FIG_LIB_HOLD), so the chip top must subtract that margin or time hold at the outputs with the block's SDC.
+(by up to 22.3 ps at SS and 13.7 ps at FF on run r5), so the chip top must subtract that margin or time hold at the outputs with the block's SDC.
 The reset ports' arcs come from the SDC's assertion bounds, which are the requirement. Shift and capture have SDCs but no Liberty model.
 How each view was checked is listed in the README (Hand-off views).
 

@@ -1,8 +1,10 @@
 Varazze-AWG release 1.0
 =======================
 
-Release 1.0 is ``varazze_awg`` at commit {{RELEASE_COMMIT}}: the RTL of the freeze with the shift-enable hold-off, laid out on the outline fixed at RTL freeze
-(242.784 x 151.740 um) and signed off as run r4.
+Release 1.0 is ``varazze_awg`` at commit ``c052f28``: the RTL of the freeze with the shift-enable hold-off, laid out on the outline fixed at RTL freeze
+(242.784 x 151.740 um) and signed off as run r5. ``signoff run signoff/varazze_awg.toml --release`` printed
+``SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+One target of the project's own checks, the ``adc_clk`` insertion in shift, is missed (Known weaknesses).
 
 The block
 ---------

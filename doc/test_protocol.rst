@@ -241,6 +241,6 @@ The same target runs ``handoff/scan_power_cases.sh``, which must see each bad ca
 
 ``handoff_scan_small.v``, with its protocol and chain file, is the good case that both scripts must accept.
 
-On the database and netlist of run r2 every item passed (16 chains traced, 8,148 scan flip-flops on chains, launch and capture edges 20 and 21 for dac and 12 and 13 for adc at each phase).
+On the database and netlist of run r5 every item passed (16 chains traced, 8,148 scan flip-flops on chains, each dac and adc chain with its controller's shift enable, launch and capture edges 20 and 21 for dac and 12 and 13 for adc at each phase).
 The check does not cover the tester rules themselves, which the clock-controller simulation (``tests/occ``) exercises, nor shifting through the chains,
 which the scan shift simulation (``tests/scan``) does. No ATPG tool has read the protocol.

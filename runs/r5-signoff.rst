@@ -70,3 +70,36 @@ wire length 439,580 against 479,324 um, and one exception more). The record was 
    * - mutants
      - 28 of 30, 15 of 20
      - 29 of 30, 16 of 20
+
+Drop maps
+---------
+
+``runs/r5_ir_VDD.png`` and ``runs/r5_ir_VSS.png`` are the sign-off run's voltage maps drawn by ``handoff/ir_map.py``, with the 13 feed points of each rail,
+the macros and the keep-out marked. Half of the pins lie within 3.9 mV of the supply and 99% within 6.0 mV on ``VDD``.
+The drop is highest at ``u_seq_ram`` (16.1 mV on ``VDD``, 17.0 mV on ``VSS``), the smallest memory with 3.8 mW in sign-off's powers, and next at
+``u_cap_ram1`` in the north-east corner (10.4 mV on ``VDD``). No other region comes near the 21 mV limit.
+
+Own checks and hand-off views
+-----------------------------
+
+``make signoff`` ran the own checks and the hand-off views after the sign-off command, 57 minutes in all for the three parts
+(the flow's stages were up to date). It ended with ``make signoff: some part FAILED``, from the record above and one own check:
+
+.. code-block:: text
+
+   FAIL adc_clk shift slow insertion 367.1 ps (limit 350)
+   PASS adc_clk func slow insertion 327.4 ps (limit 350)
+   PASS dac_clk func slow insertion 293.3 ps (limit 350)
+   PASS adc_clk func fast skew 74.9 ps (limit 80)
+   pass  utilization 52.9% (cells 12592 um2, macros 5155 um2, core less keep-out 33551 um2)
+   pass  SLVT share 14.8% (15262 of 102778 cells, limit 35%)
+   all floorplan and scan checks passed
+   CHECK PASS                      (tests/scan, tests/occ, tests/fourstate)
+   timing views: every check passed
+   physical LEF and DEF check: 0 failures
+   physical GDS check: 0 failures
+   physical netlist check: 0 failures
+
+Every bad input of the own checks and of the hand-off checks was turned down. The ``adc_clk`` insertion in shift grew with the ECO stage's split of
+``clknet_leaf_9_clk_adc``, which put a BUFx16f level in front of seven sinks; the adc skew rose from at most 55 ps (run r2) to 74.9 ps with it.
+Cloning the leaf's driver on the leaf's parent net, next to the far sinks, would move them without a new level. It was not run in this release.

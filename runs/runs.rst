@@ -162,3 +162,12 @@ over every mode and corner.
      - not run
      - 
      - clock leaves split, clocks pass; cutting hold from the inputs in shift fails constrained (`r4-clock-leaves.rst`)
+   * - r5
+     - r3 through the ECO stage of ``875685a``, ``make signoff``
+     - +15.5 (sign-off, all modes)
+     - 0
+     - +3.1 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,477
+     - release 1.0: every design check passes; own checks miss `adc_clk` shift insertion, 367.1 against 350 ps; hand-off views checked (`r5-signoff.rst`)

@@ -14,11 +14,13 @@ plan and sequence memories in the centre column, estimator and capture memories 
 
 ## Status
 
-**Release 1.0** is commit {{RELEASE_COMMIT}}. The design is signed off on the RTL-freeze outline in run r5:
-{{RELEASE_VERDICT}}
+**Release 1.0** is commit `c052f28`. On it, `signoff run signoff/varazze_awg.toml --release` on run r5 printed
+
+    SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Every check of the design passes in func, shift and capture at SS, TT and FF on extracted parasitics, the die area meets its goal,
-and `signoff/pending` is empty. One target of the project's own checks is missed: the `adc_clk` insertion in shift at the slow corner reads 367.1 ps
-against 350 ps (below), so the sign-off is open on that target.
+and `signoff/pending` is empty. One target that the project's own checks measure is missed: the `adc_clk` insertion in shift at the slow corner
+reads 367.1 ps against 350 ps (below).
 
 Closed in this pass: the outline fixed at RTL freeze is laid out (52.9% utilization); static IR drop is 2.29% and 2.42% with the bump array that
 the integration notes now require and a dense M8 and M9 grid (was 5.52% and 5.75%); the bench run `scan` passes on the final netlist after the
@@ -27,11 +29,13 @@ an argument below; `tests/occ` catches the missing interlock on the dac side too
 
 Open:
 - `adc_clk` insertion in shift at SS, 367.1 ps against 350 ps (`make clock-check` on run r5). The ECO stage's clock-leaf split put a buffer level
-  in front of seven sinks of one adc leaf; at run r3, before the split, the same tree read within the target. The fix is to clone the leaf's driver
-  next to the far loads, on the leaf's parent net, instead of adding a level; it is not made in this release.
+  in front of seven sinks of one adc leaf, and the adc skew rose to 74.9 ps with it. Run r3's tree, before the split, was not measured; on the
+  first outline (run r2) the same figure was 329.3 ps. The fix is to clone the leaf's driver next to the far loads, on the leaf's parent net,
+  instead of adding a level; it is not made in this release.
 - `make signoff` has not run as one command from a clean checkout of the release commit. Two such runs were started (on `233ba8c` and `b744000`)
-  and stopped when the working build showed a failure that they would repeat; run r5 is `make signoff` on the working build of commit `875685a`,
-  with every stage up to date except the ECO stage onwards. CI passed on a clean clone of `7887683` with an empty HOME (7 passed, 0 failed).
+  and stopped when the working build showed a failure that they would repeat. Run r5 is `make signoff` on the working build of commit `875685a`:
+  the stages up to the fill were built from synthesis at 8 threads in this session (run r3), and the ECO stage onwards from them.
+  CI passed on a clean clone of `7887683` (the code of `875685a`) with an empty HOME: 7 passed, 0 failed, in 21 minutes.
 - The flow's constraints do not carry the shift-mode budgets of the functional inputs; the ECO stage adds them before its repair.
 
 **RTL freeze.** The RTL was frozen at commit `3f0f516`. It changed once after the freeze, in `843ba63`: each clock controller holds its domain's
@@ -73,7 +77,23 @@ then gives each check the bad inputs in `tests/cases/handoff_*`, which it must t
 The first line of each view names the script that wrote it and the database with its SHA-256 (the GDS carries that line as its library name).
 The views are built, not committed. What they contain is described in the integration notes (Hand-off views).
 
-{{HANDOFF}}
+| View | File in `build/handoff/` | Written by | Checked by | Result on run r5 |
+|---|---|---|---|---|
+| GDS | `varazze_awg.gds` | the platform's KLayout script on the hand-off DEF, then `handoff/physical_gds.py` | equal in cells, instances and shapes to the GDS that the sign-off run judged (found by its SHA-256 in the run's report); each SRAM an empty cell placed as often as the DEF places it; the run's DRC and LVS passed | pass: equal to the judged GDS; 6 SRAM references without layout; the run's DRC and LVS passed |
+| DEF | `varazze_awg.def` | `handoff/physical_views.tcl` | read back into OpenROAD against the database: die, pins, every instance's master, place and orientation, every net's connections and wire, blockages | pass: 188 pins, 252,092 instances, 103,439 nets equal |
+| LEF abstract | `varazze_awg.lef` | `handoff/lef_abstract.tcl` | read back into OpenROAD against the DEF's pins (direction, use, layer, box), obstructions by layer, the keep-out free on M1 to M5, each bump feed point on an M9 pin of its rail; the block alone in a test top with every signal pin routed | pass: 188 of 188 pins; obstructions complete; keep-out free on M1 to M5; 13 and 13 feed points on their straps; 186 pins routed with 0 violations in the test top |
+| netlists | `varazze_awg.v`, `varazze_awg_physical.v` | `handoff/physical_views.tcl` | equal, instance by instance and pin by pin, to the netlists that the sign-off run exported from the database whose GDS its LVS compared | pass: 102,784 instances equal in both; every DEF component in the physical netlist |
+| SPEF | `varazze_awg_SS.spef`, `varazze_awg_FF.spef` | `handoff/timing_spef.py` from the flow's extraction | line by line against the sign-off run's extraction | pass: equal apart from the date line (5,021,553 lines each) |
+| SDC | `varazze_awg_MODE_CORNER.sdc`, func, shift and capture at SS and FF | `handoff/sdc_write.tcl`, `handoff/sdc_resolve.py` | each read by OpenSTA on the final netlist and SPEF; worst setup and hold against the sign-off run's within 0.5 ps, each port's slack against the mode SDC within 0.1 ps | pass: all six; worst setup and hold equal to sign-off's (for example shift FF hold 3.086 ps against 3.1); 186 ports within 0.002 ps |
+| Liberty | `varazze_awg_func_SS.lib`, `varazze_awg_func_FF.lib` | `handoff/liberty_write.tcl`, one corner a session, without a driving cell | the model in a wrapper against flat timing at each port: inputs within 0.5 ps, output setup within 2 ps, output hold 0 to 25 ps above flat, since the writer keeps only the late clock-to-output delay | pass: 159 ports; inputs within 0.003 ps; output setup within 0.71 ps; output hold above flat by at most 22.3 ps (SS) and 13.7 ps (FF) |
+| scan | `scan/varazze_awg.scan_chains`, `scan/varazze_awg.scan_protocol.json` | `handoff/scan_chains.tcl`, `handoff/scan_protocol.py` | chains traced again flop by flop in a netlist of the database; the protocol against the chains (ports, lengths, domains, one domain a chain, 10% in a domain, shift cycles) and against a simulation of the RTL controllers for the launch and capture edges | pass: 16 chains, 8,148 flops; dac launch and capture at edges 20 and 21, adc at 12 and 13, at every phase |
+| power and IR | `power/varazze_awg.power.rpt`, `ir/varazze_awg.{VDD,VSS}.ir.rpt`, `ir/varazze_awg.{VDD,VSS}.drop.png` | `handoff/power_report.py`, `handoff/ir_report.py`, `handoff/ir_map.py` | the instance sum and the SRAM additions against the sign-off run's power; the worst pin against the solver's log; each map read back with a marker at every feed point | pass: 48.86 mW; worst drop 16.1 mV (VDD) and 17.0 mV (VSS); 13 of 13 feed points marked on each map |
+
+The netlist is tied to the GDS through the sign-off run's LVS: the netlists equal the run's own export of the database whose GDS its LVS compared,
+and the hand-off GDS equals that GDS. That LVS traces metal and vias to the cells' pins (no device comparison, since the kit has no LVS deck),
+with the SRAMs as black boxes. The hand-off checks read the sign-off run's report and hashes, so they fail on a database or constraint file
+that the run did not judge. Not checked: chip-level routing with the PLL in the keep-out, and the chip's connection to the M9 pins through its bumps.
+
 
 ## Known weaknesses and departures from the plan
 
