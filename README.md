@@ -9,7 +9,7 @@ Control is APB3 on `apb_clk` (100 MHz). The RTL is Verilog; the flow is ORFS syn
 
 ![routed varazze_awg](runs/final_small.png)
 
-The picture is the routed design of run r4 on the RTL-freeze outline, supply nets and fill hidden (segment memories at the north-west and north,
+The picture is the routed design of run r5 on the RTL-freeze outline, supply nets and fill hidden (segment memories at the north-west and north,
 plan and sequence memories in the centre column, estimator and capture memories above the PLL keep-out in the south-east corner).
 
 ## Status
@@ -67,8 +67,9 @@ The outline fixed at the freeze, 242.784 x 151.740 um (36,840 um2), is laid out 
 | Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | sign-off run r5 |
 
 Runs are listed in `runs/runs.rst`, with a record of each in `runs/` (i1 bump array and grid, p6 placement density, e1 ECO recovery,
-r3 the first routed run on the frozen outline, r4 the signed-off run). Run r4 is the flow of commit `b744000` at 8 threads; r3 is the same flow
-before the ECO stage's clock-leaf split and before the last shift constraints.
+r3 the first routed run on the frozen outline, r4 the clock-leaf split, r5 the signed-off run). Run r5 is run r3's routed database, built from
+synthesis at 8 threads with the flow of `a6a5a83`, taken through the ECO stage of `875685a` at 8 threads; the scripts of the stages before the ECO stage are the same
+in both commits.
 
 ## Hand-off views
 
