@@ -5,6 +5,7 @@ Release 1.0 is ``varazze_awg`` at commit ``c052f28``: the RTL of the freeze with
 (242.784 x 151.740 um) and signed off as run r5. ``signoff run signoff/varazze_awg.toml --release`` printed
 ``SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 One target of the project's own checks, the ``adc_clk`` insertion in shift, is missed (Known weaknesses).
+CI (``bash .ci/run``) passed on a clean clone of this commit with an empty HOME (7 passed, 0 failed).
 
 The block
 ---------

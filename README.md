@@ -35,7 +35,7 @@ Open:
 - `make signoff` has not run as one command from a clean checkout of the release commit. Two such runs were started (on `233ba8c` and `b744000`)
   and stopped when the working build showed a failure that they would repeat. Run r5 is `make signoff` on the working build of commit `875685a`:
   the stages up to the fill were built from synthesis at 8 threads in this session (run r3), and the ECO stage onwards from them.
-  CI passed on a clean clone of `7887683` (the code of `875685a`) with an empty HOME: 7 passed, 0 failed, in 21 minutes.
+  CI (`bash .ci/run`) passed on clean clones of `7887683` and of the release commit `c052f28` with an empty HOME: 7 passed, 0 failed, in 21 and 19 minutes.
 - The flow's constraints do not carry the shift-mode budgets of the functional inputs; the ECO stage adds them before its repair.
 
 **RTL freeze.** The RTL was frozen at commit `3f0f516`. It changed once after the freeze, in `843ba63`: each clock controller holds its domain's
