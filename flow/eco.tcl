@@ -55,7 +55,7 @@ foreach unit {occ_dac occ_adc} {
 # Sign-off allows 60 ps of slew at a register's clock pin at the typical
 # corner, which these parasitics read about 7% higher at the slow corner. A
 # leaf whose sinks pass 55 ps here is split: the loads more than 30 um from
-# its driver get a buffer of their own beside them, one for each side. The
+# its driver get a copy of that driver beside them, one for each side. The
 # uniform placement spread an APB leaf over 77 um, and its far end read
 # 63.7 ps at sign-off (run r3).
 set slow_leaves {}
@@ -123,6 +123,11 @@ global_route -start_incremental
 source [file dirname [info script]]/controller_clocks.tcl
 buffer_controller_clocks $report
 
+# Each side's far loads move to a copy of the leaf's driver, placed at their
+# centre and fed from the net that feeds the driver, so that they keep the
+# same number of tree levels. A buffer inserted on the leaf itself added a
+# level, and the adc_clk insertion in shift rose from 329.3 ps (run r2) to
+# 367.1 ps (run r5), against 350 ps.
 set split 0
 foreach net $slow_leaves {
   set driver ""
@@ -130,6 +135,9 @@ foreach net $slow_leaves {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    error "clock leaf [$net getName] has no single driving cell"
   }
   lassign [$driver getLocation] driver_x driver_y
   set sides [dict create]
@@ -151,20 +159,39 @@ foreach net $slow_leaves {
     dict lappend sides $side $iterm
   }
   dict for {side iterms} $sides {
-    set pins {}
     set sum_x 0
     set sum_y 0
     foreach iterm $iterms {
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }
-    set x [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]]
-    set y [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list $x $y] -buffer_name clock_split_$split -net_name clock_split_${split}_net
-    puts $report [format "clock_split_%d: %d %s loads of %s, placed at (%.1f, %.1f)" $split [llength $iterms] $side [$net getName] $x $y]
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set clone [odb::dbInst_create $block [$driver getMaster] clock_split_$split]
+    set clone_net [odb::dbNet_create $block clock_split_${split}_net]
+    $clone_net setSigType CLOCK
+    foreach pin [$driver getITerms] {
+      set pin_net [$pin getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set copy [$clone findITerm [[$pin getMTerm] getName]]
+      if {[$pin isOutputSignal]} {
+        $copy connect $clone_net
+      } else {
+        $copy connect $pin_net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts $report [format "clock_split_%d: copy of %s (%s) for %d %s loads of %s, placed at (%.1f, %.1f)" $split \
+      [$driver getName] [[$driver getMaster] getName] [llength $iterms] $side [$net getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr split
   }
 }
