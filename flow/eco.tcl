@@ -1,8 +1,9 @@
 # ECO on the routed database, with timing at both corners on the extracted
 # parasitics of the routed design. Where setup, hold, slew or capacitance is
-# missed, or a controller's registers lack their clock buffer, one round
-# repairs them, moves only new and resized cells, and routes again only the
-# nets whose pins changed; otherwise the database passes unchanged.
+# missed, a clock net is slow, or a controller's registers lack their clock
+# buffer, one round repairs them, moves only new and resized cells, and routes
+# again only the nets whose pins changed; otherwise the database passes
+# unchanged.
 source [file dirname [info script]]/corners.tcl
 read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
 source [file dirname [info script]]/settings.tcl
@@ -79,6 +80,37 @@ foreach net [$block getNets] {
 if {[llength $slow_leaves]} {
   lappend missed clock_slew
 }
+
+# clock tree nets between buffers
+# The tree builder left the last adc level before the leaves with nets of
+# 100 um and 13 leaf buffers on one BUFx12. The farthest leaf buffer saw
+# 186.7 ps of slew and took 38.6 ps, and its 279 registers were the only adc
+# sinks over 340 ps of insertion in shift (367.1 ps, run r6 before this
+# rule). Such a net, with more than 90 ps at a buffer's input here, is split
+# like a slow leaf, after the leaves, so that copies of leaf drivers count
+# among its loads. The dac tree's nets read at most 79 ps and its insertion
+# is 293.3 ps (run r5), so they are left as they are.
+set slow_trunks {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || $net in $slow_leaves} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$worst > 90.0} {
+    lappend slow_trunks $net
+    puts $report [format "clock tree net %s: %.1f ps at its slowest buffer" [$net getName] $worst]
+  }
+}
+if {[llength $slow_trunks]} {
+  lappend missed tree_slew
+}
 # ECO_FORCE=1 takes the repair path on a database that misses nothing.
 if {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"} {
   lappend missed forced
@@ -129,7 +161,7 @@ buffer_controller_clocks $report
 # level, and the adc_clk insertion in shift rose from 329.3 ps (run r2) to
 # 367.1 ps (run r5), against 350 ps.
 set split 0
-foreach net $slow_leaves {
+foreach net [concat $slow_leaves $slow_trunks] {
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
