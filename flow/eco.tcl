@@ -1,11 +1,23 @@
 # ECO on the routed database, with timing at both corners on the extracted
-# parasitics of the routed design. Where setup, hold, slew or capacitance is
-# missed, a clock net is slow, or a controller's registers lack their clock
-# buffer, one round repairs them, moves only new and resized cells, and routes
-# again only the nets whose pins changed; otherwise the database passes
-# unchanged.
+# parasitics of the routed design, in two passes (ECO_PASS). The clock pass
+# mends slow clock nets and gives a controller's registers their clock buffer
+# where they lack it; the repair pass, on the clock pass's routed database and
+# its own extraction, mends setup, hold, slew and capacitance. Each pass moves
+# only new and resized cells and routes again only the nets whose pins
+# changed; a pass that finds nothing to mend writes the database unchanged.
+#
+# The passes are apart because timing after an edit of the tree here rests on
+# parasitics that no longer fit it: the edited clock nets keep the old
+# extraction or have none. In one pass, the repair saw fast-corner hold at
+# +5.3 ps after the tree nets of the adc domain were split, and sign-off then
+# read -18.0 ps at the capture memory's inputs, whose launching registers the
+# split had made 36 ps earlier (run r6b).
 source [file dirname [info script]]/corners.tcl
 read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
+set pass $::env(ECO_PASS)
+if {$pass ni {clock repair}} {
+  error "ECO_PASS must be clock or repair, not $pass"
+}
 source [file dirname [info script]]/settings.tcl
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
@@ -29,26 +41,28 @@ set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata
 set_input_delay {*}$outside -max 5000 -add_delay $apb_inputs
 set_input_delay {*}$outside -min 0 -add_delay $apb_inputs
 
-set report [open $reports/eco.txt w]
-puts $report "before the ECO, extracted parasitics"
+set report [open $reports/eco_$pass.txt w]
+puts $report "$pass pass, before the ECO, extracted parasitics"
 slack_table $report
 set missed {}
+set timing_missed {}
 foreach corner {slow fast} {
   if {[sta::worst_slack -corner $corner -max] < 0} {
-    lappend missed setup
+    lappend timing_missed setup
   }
   if {[sta::worst_slack -corner $corner -min] < 0} {
-    lappend missed hold
+    lappend timing_missed hold
   }
 }
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 if {[regexp {VIOLATED} [utl::teeStringEnd]]} {
-  lappend missed electrical
+  lappend timing_missed electrical
 }
+set clock_missed {}
 foreach unit {occ_dac occ_adc} {
   if {[$block findInst clock_local_$unit] eq "NULL"} {
-    lappend missed controller_clocks
+    lappend clock_missed controller_clocks
   }
 }
 
@@ -78,7 +92,7 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $slow_leaves]} {
-  lappend missed clock_slew
+  lappend clock_missed clock_slew
 }
 
 # clock tree nets between buffers
@@ -109,16 +123,30 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $slow_trunks]} {
-  lappend missed tree_slew
+  lappend clock_missed tree_slew
+}
+# Each pass mends only its own kind. What the other kind misses is reported:
+# timing before the clock pass, and slow clock nets left after it.
+if {$pass eq "clock"} {
+  set missed $clock_missed
+  set other $timing_missed
+} else {
+  set missed $timing_missed
+  set other $clock_missed
+  set slow_leaves {}
+  set slow_trunks {}
+}
+if {[llength $other]} {
+  puts $report "missed, for the other pass: [lsort -unique $other]"
 }
 # ECO_FORCE=1 takes the repair path on a database that misses nothing.
-if {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"} {
+if {$pass eq "repair" && [info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"} {
   lappend missed forced
 }
 if {![llength $missed]} {
   puts $report "nothing missed: the database passes unchanged"
   close $report
-  write_db $::env(FLOW_BUILD)/9_eco.odb
+  write_db $::env(FLOW_BUILD)/$::env(FLOW_OUTPUT)
   exit
 }
 puts $report "missed: [lsort -unique $missed]"
@@ -152,8 +180,10 @@ set before [snapshot]
 set pins_before [net_pins]
 global_route -start_incremental
 
-source [file dirname [info script]]/controller_clocks.tcl
-buffer_controller_clocks $report
+if {$pass eq "clock"} {
+  source [file dirname [info script]]/controller_clocks.tcl
+  buffer_controller_clocks $report
+}
 
 # Each side's far loads move to a copy of the leaf's driver, placed at their
 # centre and fed from the net that feeds the driver, so that they keep the
@@ -230,11 +260,13 @@ foreach net [concat $slow_leaves $slow_trunks] {
 
 # Slew is repaired with a margin, since sign-off's parasitics read up to 4%
 # over the fast corner's limit where these read under it (run r1).
-repair_design -slew_margin 10 -cap_margin 10
-if {"setup" in $missed} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+if {$pass eq "repair"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  if {"setup" in $missed} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+  }
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
 }
-repair_timing -hold -hold_margin 5 -allow_setup_violations
 
 # Only new and resized cells move: the rest are locked while the rows are
 # legalized.
@@ -280,7 +312,7 @@ foreach net [dict values $touched] {
 puts $report "[llength $changed] new or resized cells, [dict size $touched] nets routed again"
 puts $report "after the edits, before routing"
 slack_table $report
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
 
 # DRT-1231 can stop the router on a pin of a routed net that the ECO did not
 # touch (run r1). It means that the net's old wire meets the pin in a routing
@@ -291,7 +323,7 @@ set retries 0
 set rerouted {}
 while {1} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -357,5 +389,5 @@ source [file dirname [info script]]/fill_rows.tcl
 fill_rows
 check_placement -verbose
 global_connect
-write_db $::env(FLOW_BUILD)/9_eco.odb
+write_db $::env(FLOW_BUILD)/$::env(FLOW_OUTPUT)
 close $report

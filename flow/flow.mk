@@ -153,7 +153,9 @@ $(FLOW_BUILD)/7_grt.stamp: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl flow/co
 $(FLOW_BUILD)/8_route.stamp: $(FLOW_BUILD)/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/8_fill.stamp: $(FLOW_BUILD)/8_route.odb flow/fill.tcl flow/fill_rows.tcl flow/libraries.tcl
 $(FLOW_BUILD)/8_fill_spef.stamp: $(FLOW_BUILD)/8_fill.odb flow/extract.tcl
-$(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/8_fill.odb $(FLOW_BUILD)/8_fill.spef flow/eco.tcl flow/controller_clocks.tcl flow/fill_rows.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/9_clock.stamp: $(FLOW_BUILD)/8_fill.odb $(FLOW_BUILD)/8_fill.spef flow/eco.tcl flow/controller_clocks.tcl flow/fill_rows.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/9_clock_spef.stamp: $(FLOW_BUILD)/9_clock.odb flow/extract.tcl
+$(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/9_clock.odb $(FLOW_BUILD)/9_clock.spef flow/eco.tcl flow/fill_rows.tcl flow/corners.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/9_eco.odb flow/final.tcl flow/libraries.tcl
 $(FLOW_BUILD)/6_final_spef.stamp: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
 $(FLOW_BUILD)/6_final_gds.stamp: $(FLOW_BUILD)/6_final.odb flow/config.mk
@@ -174,9 +176,19 @@ $(FLOW_BUILD)/8_fill.spef: $(FLOW_BUILD)/8_fill_spef.stamp
 	FLOW_INPUT=8_fill.odb FLOW_SPEF=8_fill.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/8_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/8_extract.log; exit 1; }
 
+# The ECO stage in two passes: the clock nets first, then, on that pass's own
+# extraction, setup, hold, slew and capacitance (flow/eco.tcl).
+$(FLOW_BUILD)/9_clock.odb: $(FLOW_BUILD)/9_clock.stamp
+	ECO_PASS=clock FLOW_INPUT=8_fill.odb FLOW_SPEF=8_fill.spef FLOW_OUTPUT=9_clock.odb $(OPENROAD_RUN) flow/eco.tcl \
+	  > $(FLOW_BUILD)/logs/9_clock.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/9_clock.log; exit 1; }
+
+$(FLOW_BUILD)/9_clock.spef: $(FLOW_BUILD)/9_clock_spef.stamp
+	FLOW_INPUT=9_clock.odb FLOW_SPEF=9_clock.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/9_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/9_extract.log; exit 1; }
+
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.stamp
-	FLOW_INPUT=8_fill.odb FLOW_SPEF=8_fill.spef $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/9_eco.log; exit 1; }
+	ECO_PASS=repair FLOW_INPUT=9_clock.odb FLOW_SPEF=9_clock.spef FLOW_OUTPUT=9_eco.odb $(OPENROAD_RUN) flow/eco.tcl \
+	  > $(FLOW_BUILD)/logs/9_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/9_eco.log; exit 1; }
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
 	FLOW_INPUT=9_eco.odb $(OPENROAD_RUN) flow/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 \
