@@ -8,10 +8,12 @@
 #
 # The passes are apart because timing after an edit of the tree here rests on
 # parasitics that no longer fit it: the edited clock nets keep the old
-# extraction or have none. In one pass, the repair saw fast-corner hold at
-# +5.3 ps after the tree nets of the adc domain were split, and sign-off then
-# read -18.0 ps at the capture memory's inputs, whose launching registers the
-# split had made 36 ps earlier (run r6b).
+# extraction or have none. In one pass, after the tree nets of the adc domain
+# were split, the repair saw fast-corner hold at +5.3 ps, and sign-off read
+# -18.0 ps at the capture memory's inputs (run r6b). At the fast corner the
+# split had moved their launching register's clock from 196.5 to 146.9 ps and
+# the memory's from 206.3 to 196.0 ps, while the timing after the edits read
+# 135.6 and 158.8 ps.
 source [file dirname [info script]]/corners.tcl
 read_db $::env(FLOW_BUILD)/$::env(FLOW_INPUT)
 set pass $::env(ECO_PASS)
