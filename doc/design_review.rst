@@ -171,8 +171,8 @@ The change that holds each fast domain's shift enable off until its controller h
      - Tester rule: on a joint rise, ``apb_clk`` does not rise in the nanosecond before it; entry with ``scan_mode`` first has no such condition.
      - not covered by a test
 
-On run r5 (release 1.0) every bench run named in these tables passed in the sign-off run, on the RTL and on the synthesized and final netlists,
-and ``tests/occ``, ``tests/fourstate`` and ``tests/scan`` passed with each of their faults turned down. The routed figures of R3 and R8 on run r5 are
-an insertion of at most 293.3 ps for ``dac_clk`` and 367.1 ps for ``adc_clk`` in shift (over the 350 ps target, README), and 52.9% utilization.
+On run r7 (release 1.0) every bench run named in these tables passed in the sign-off run, on the RTL and on the synthesized and final netlists,
+and ``tests/occ``, ``tests/fourstate`` and ``tests/scan`` passed with each of their faults turned down. The routed figures of R3 and R8 on run r7 are
+an insertion of at most 293.3 ps for ``dac_clk`` and 330.8 ps for ``adc_clk`` (in shift, against the 350 ps target), and 52.9% utilization.
 T3 is covered by no test.
 

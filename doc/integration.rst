@@ -5,7 +5,7 @@ Varazze-AWG integration notes
 the outline fixed at RTL freeze. The ``dac_clk`` PLL belongs to the chip top and is placed in the keep-out in the block's south-east corner,
 where it drives the ``dac_clk`` pin on the keep-out's west face.
 The ports and their behaviour are defined in the interface manual, the physical plan and the targets in the specification,
-and the scan procedure in the test protocol. Figures below are from run r5 unless another run is named.
+and the scan procedure in the test protocol. Figures below are from run r7 unless another run is named.
 
 Hand-off views
 --------------
@@ -52,7 +52,7 @@ The first line of each view names the script that wrote it and the database it c
 Each Liberty view is written in a session that has only that corner loaded, because with several corners loaded the fast view gets the slow clock-to-output and hides hold at the top.
 The views are written from constraints without a driving cell, so no arc contains a driver from outside the block, and input arcs assume a sharp edge at the pin.
 The models carry no OCV derate, so the chip top applies its own. Their hold figures at the outputs are optimistic, because the writer keeps only the late clock-to-output delay
-(by up to 22.3 ps at SS and 13.7 ps at FF on run r5), so the chip top must subtract that margin or time hold at the outputs with the block's SDC.
+(by up to 22.3 ps at SS and 13.7 ps at FF on run r7), so the chip top must subtract that margin or time hold at the outputs with the block's SDC.
 The reset ports' arcs come from the SDC's assertion bounds, which are the requirement. Shift and capture have SDCs but no Liberty model.
 How each view was checked is listed in the README (Hand-off views).
 
@@ -127,7 +127,7 @@ Clocks
    * - ``adc_clk``
      - the loopback ADC, which launches ``adc_data`` on it; no relation to ``dac_clk`` is assumed
      - 2.0 ns
-     - 327.4 ps (367.1 ps in shift, from ``scan_clk``, over the 350 ps target)
+     - 291.0 ps (330.8 ps in shift, from ``scan_clk``)
    * - ``apb_clk``
      - the system fabric, asynchronous to both other clocks
      - 10 ns
@@ -261,7 +261,7 @@ sign-off configuration's ``[power]`` sources.
 Power and memories
 ------------------
 
-At the workload (bench run ``workload``, TT, func) the block draws 48.9 mW. The SRAMs' share of it is an estimate:
+At the workload (bench run ``workload``, TT, func) the block draws 48.8 mW. The SRAMs' share of it is an estimate:
 sign-off adds the macro powers of the locked limits (4 mW a segment memory, 3 mW for the plan memory, 1 mW each for the others)
 to the power that the memories' own Liberty gives, so they count 28.2 mW. The static drop uses the same figures.
 
@@ -282,8 +282,9 @@ Not signed off
 
 Sign-off judges the block as one flat layout. These items are outside what it judged, or missed:
 
-* The ``adc_clk`` insertion in shift at the slow corner is 367.1 ps, over the project's 350 ps target (README, Status).
-  The chip top's shift timing against ``scan_clk`` uses the SDC and Liberty views, which carry the real figure.
+* Hold inside the block is met by +5.3 ps at FF (func, shift and capture), judged on the block alone. Flat timing of a chip with the block
+  inside it can read internal hold a few picoseconds worse (the chip's extraction around the block and its clock arrivals), so the chip top
+  should time hold flat, with the block's internal paths included, rather than rely on this margin.
 * The SRAMs have no layout, so DRC and LVS inside the six macro areas are the chip top's (Hand-off views).
 * DRC ran on 80 of the die's 400 windows, as the sign-off command samples them.
 * The SRAM timing, power and drop figures are estimates from typical-only views and the limits' macro powers (Power and memories).

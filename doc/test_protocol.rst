@@ -19,7 +19,7 @@ Domains
      - Clock unit
      - Shift clock
      - Capture clock
-     - Chains in run r5
+     - Chains in run r7
    * - dac
      - ``dac_clk``, 1 ns
      - ``u_occ_dac``
@@ -115,14 +115,14 @@ three functional cycles after ``scan_mode`` falls, and the wait lets the shift e
 Shift
 -----
 
-A load takes as many ``scan_clk`` cycles as the longest chain (637 in run r5).
+A load takes as many ``scan_clk`` cycles as the longest chain (637 in run r7).
 A shorter chain takes the difference as padding at the start of its bits.
 ``scan_out[k]`` shows the state of the last flip-flop before the first rising edge, so the unload of one pattern overlaps the load of the next.
 
 The chain file gives each flip-flop's position from ``scan_in`` and two polarities.
 The load polarity says whether the flip-flop's state is the bit applied at ``scan_in`` or its inverse,
 and the unload polarity whether the bit seen at ``scan_out`` is the state or its inverse.
-A chain with an odd number of stages returns its bits inverted at ``scan_out`` (chains 14 and 15 in run r5).
+A chain with an odd number of stages returns its bits inverted at ``scan_out`` (chains 14 and 15 in run r7).
 
 Capture
 -------
@@ -241,6 +241,6 @@ The same target runs ``handoff/scan_power_cases.sh``, which must see each bad ca
 
 ``handoff_scan_small.v``, with its protocol and chain file, is the good case that both scripts must accept.
 
-On the database and netlist of run r5 every item passed (16 chains traced, 8,148 scan flip-flops on chains, each dac and adc chain with its controller's shift enable, launch and capture edges 20 and 21 for dac and 12 and 13 for adc at each phase).
+On the database and netlist of run r7 every item passed (16 chains traced, 8,148 scan flip-flops on chains, each dac and adc chain with its controller's shift enable, launch and capture edges 20 and 21 for dac and 12 and 13 for adc at each phase).
 The check does not cover the tester rules themselves, which the clock-controller simulation (``tests/occ``) exercises, nor shifting through the chains,
 which the scan shift simulation (``tests/scan``) does. No ATPG tool has read the protocol.

@@ -171,3 +171,30 @@ over every mode and corner.
      - clean (80 of 400 windows)
      - 12,477
      - release 1.0: every design check passes; own checks miss `adc_clk` shift insertion, 367.1 against 350 ps; hand-off views checked (`r5-signoff.rst`)
+   * - r6a
+     - r3 through the ECO stage of ``af358bb`` (leaf driver copies), sign-off
+     - +15.5 (sign-off, all modes)
+     - 0
+     - +3.2 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,479
+     - SIGNOFF PASS, but `adc_clk` shift insertion still 367.1 ps: the cause is a slow tree net, not the leaf split (`r6-clock-tree-nets.rst`)
+   * - r6b
+     - r3 through the ECO stage of ``25c97d2`` (tree nets split), sign-off stopped after 24 groups
+     - met (sign-off)
+     - 0
+     - -18.0 (FF, at ``u_cap_ram1``)
+     - 0
+     - not run
+     - 
+     - insertion 330.8 ps and skew 38.8 ps in shift; hold repaired on stale parasitics fails, so the ECO stage gets two passes (`r6-clock-tree-nets.rst`)
+   * - r7
+     - ``make signoff THREADS=11`` in a clean checkout of ``fb65ba1``, from the RTL
+     - +15.5 (sign-off, all modes)
+     - 0
+     - +5.3 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,483
+     - release 1.0: SIGNOFF PASS, own checks all pass (`adc_clk` insertion 330.8 ps in shift), hand-off views checked (`r7-release.rst`)

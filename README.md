@@ -9,34 +9,39 @@ Control is APB3 on `apb_clk` (100 MHz). The RTL is Verilog; the flow is ORFS syn
 
 ![routed varazze_awg](runs/final_small.png)
 
-The picture is the routed design of run r5 on the RTL-freeze outline, supply nets and fill hidden (segment memories at the north-west and north,
+The picture is the routed design of run r7 on the RTL-freeze outline, supply nets and fill hidden (segment memories at the north-west and north,
 plan and sequence memories in the centre column, estimator and capture memories above the PLL keep-out in the south-east corner).
 
 ## Status
 
-**Release 1.0** is commit `c052f28`. On it, `signoff run signoff/varazze_awg.toml --release` on run r5 printed
+**Release 1.0** is commit `fb65ba1`. On it:
+- `make signoff THREADS=11`, run once as one command in a clean checkout with an empty build folder (run r7), built every stage from the RTL
+  to GDS, ran the sign-off command in full, the project's own checks and the hand-off views with their checks, and ended with
+  `make signoff: every part passed` after 2 h 21 min (8,494 s). Its sign-off run printed
+  `SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and its figures are the ones in the tables below.
+- `signoff run signoff/varazze_awg.toml --release` on that build printed
 
-    SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- CI (`bash .ci/run`) on a clean clone with an empty HOME: 7 passed, 0 failed, in 19 minutes (`THREADS=4`).
 
 Every check of the design passes in func, shift and capture at SS, TT and FF on extracted parasitics, the die area meets its goal,
-and `signoff/pending` is empty. One target that the project's own checks measure is missed: the `adc_clk` insertion in shift at the slow corner
-reads 367.1 ps against 350 ps (below).
+every target that the project's own checks measure is met, and `signoff/pending` is empty.
+
+An earlier candidate, commit `c052f28` (run r5), also gave SIGNOFF PASS with `--release`, but missed the `adc_clk` insertion in shift
+(367.1 ps against 350 ps) and had no `make signoff` from a clean checkout. Its record named the wrong cause: the late sinks hung below one slow
+net of the adc tree, not below the split clock leaf (run r6). The ECO stage now splits such nets too, in a clock pass of its own ahead of the
+timing repair, and the insertion is 330.8 ps.
 
 Closed in this pass: the outline fixed at RTL freeze is laid out (52.9% utilization); static IR drop is 2.29% and 2.42% with the bump array that
 the integration notes now require and a dense M8 and M9 grid (was 5.52% and 5.75%); the bench run `scan` passes on the final netlist after the
-shift-enable hold-off; the ECO stage recovers from DRT-1231; the flow's macro stop has its bad input; the surviving mutants have better tests or
-an argument below; `tests/occ` catches the missing interlock on the dac side too; the hand-off views are built and checked.
+shift-enable hold-off; the ECO stage recovers from DRT-1231 and mends slow clock nets without adding a level; the flow's macro stop has its bad
+input; the surviving mutants have better tests or an argument below; `tests/occ` catches the missing interlock on the dac side too; the hand-off
+views are built and checked; `make signoff` reproduces the sign-off from a clean checkout.
 
 Open:
-- `adc_clk` insertion in shift at SS, 367.1 ps against 350 ps (`make clock-check` on run r5). The ECO stage's clock-leaf split put a buffer level
-  in front of seven sinks of one adc leaf, and the adc skew rose to 74.9 ps with it. Run r3's tree, before the split, was not measured; on the
-  first outline (run r2) the same figure was 329.3 ps. The fix is to clone the leaf's driver next to the far loads, on the leaf's parent net,
-  instead of adding a level; it is not made in this release.
-- `make signoff` has not run as one command from a clean checkout of the release commit. Two such runs were started (on `233ba8c` and `b744000`)
-  and stopped when the working build showed a failure that they would repeat. Run r5 is `make signoff` on the working build of commit `875685a`:
-  the stages up to the fill were built from synthesis at 8 threads in this session (run r3), and the ECO stage onwards from them.
-  CI (`bash .ci/run`) passed on clean clones of `7887683` and of the release commit `c052f28` with an empty HOME: 7 passed, 0 failed, in 21 and 19 minutes.
 - The flow's constraints do not carry the shift-mode budgets of the functional inputs; the ECO stage adds them before its repair.
+- The items under Known weaknesses below.
 
 **RTL freeze.** The RTL was frozen at commit `3f0f516`. It changed once after the freeze, in `843ba63`: each clock controller holds its domain's
 shift enable off until it has stopped the functional clock, because the bench run `scan` failed on the final netlist of run r2 (design review T1).
@@ -44,32 +49,31 @@ The outline fixed at the freeze, 242.784 x 151.740 um (36,840 um2), is laid out 
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 sample per band per `dac_clk` cycle (1000 per kcycle) | 1000 samples per kcycle, every sample equal to the model | bench `workload`, sign-off run r5 |
-| Tracking latency | 30 `adc_clk` + 16 `dac_clk` cycles (76 ns) | 57.25 ns (at most 57.25 ns over ten window-grid phases) | bench `estimator`, sign-off run r5 |
-| Setup, all modes, SS, TT and FF | 0 ps | +15.5 ps worst (func and capture, SS) | sign-off run r5 (extracted) |
-| Hold, all modes, SS, TT and FF | 0 ps | +3.1 ps worst (shift, FF) | sign-off run r5 (extracted) |
-| Skew per fast domain, func, shift and capture, SS and FF | 80 ps | at most 39.8 ps (`dac_clk`) and 74.9 ps (`adc_clk`) | `make clock-check` on run r5, extracted |
-| Insertion per fast domain, controller included | 350 ps | `dac_clk` at most 293.3 ps; `adc_clk` 327.4 ps in func and capture, **367.1 ps in shift at SS (miss)** | `make clock-check` on run r5, extracted |
-| DAC output register group | balanced | 50 registers within 22.6 ps | `make clock-check` on run r5 |
-| Clock slew at the registers | 60 ps at TT | 39.5 ps | sign-off run r5 |
-| SLVT share | at most 35% of cells | 14.8% (15,262 of 102,778 cells) | `make flow-check` on run r5 |
-| Utilization (cells and macros over core less keep-out) | 53% | 52.9% (12,592 um2 of cells, 5,155 um2 of macros, 33,551 um2) | `make flow-check` on run r5 |
-| Die area | at most 36,850 um2 | 36,840 um2 (242.784 x 151.740 um) | sign-off run r5 |
-| Static IR drop | 3% per rail | 2.29% on `VDD`, 2.42% on `VSS`, both at `u_seq_ram` | sign-off run r5 |
-| DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows; SRAMs as black boxes); 0 router violations | sign-off run r5 |
-| Power | none stated | 48.9 mW at the workload (SRAMs 28.2 mW, an estimate) | sign-off run r5 |
-| Scan chains | 16, one domain each, lengths within 10% per domain | 10 dac (514 flops), 5 adc (474 to 475), 1 apb (637) | `make flow-check` on run r5 |
-| Scan shift | every chain shifts its pattern, also after a capture and after a joint entry | pass: 10 x 514, 4 x 474, 1 x 475 and 1 x 637 flops in three shifts; on both entries no domain clock edge found the shift enable at 1 | `tests/scan` on run r5 |
+| Throughput | 1 sample per band per `dac_clk` cycle (1000 per kcycle) | 1000 samples per kcycle, every sample equal to the model | bench `workload`, sign-off run r7 |
+| Tracking latency | 30 `adc_clk` + 16 `dac_clk` cycles (76 ns) | 57.25 ns (at most 57.25 ns over ten window-grid phases) | bench `estimator`, sign-off run r7 |
+| Setup, all modes, SS, TT and FF | 0 ps | +15.5 ps worst (func and capture, SS) | sign-off run r7 (extracted) |
+| Hold, all modes, SS, TT and FF | 0 ps | +5.3 ps worst (func, shift and capture, FF) | sign-off run r7 (extracted) |
+| Skew per fast domain, func, shift and capture, SS and FF | 80 ps | at most 39.8 ps (`dac_clk`) and 38.8 ps (`adc_clk`) | `make clock-check` on run r7, extracted |
+| Insertion per fast domain, controller included | 350 ps | `dac_clk` at most 293.3 ps; `adc_clk` 291.0 ps in func and capture, 330.8 ps in shift (SS) | `make clock-check` on run r7, extracted |
+| DAC output register group | balanced | 50 registers within 22.6 ps | `make clock-check` on run r7 |
+| Clock slew at the registers | 60 ps at TT | 38.0 ps | sign-off run r7 |
+| SLVT share | at most 35% of cells | 14.8% (15,267 of 102,842 cells) | `make flow-check` on run r7 |
+| Utilization (cells and macros over core less keep-out) | 53% | 52.9% (12,598 um2 of cells, 5,155 um2 of macros, 33,551 um2) | `make flow-check` on run r7 |
+| Die area | at most 36,850 um2 | 36,840 um2 (242.784 x 151.740 um) | sign-off run r7 |
+| Static IR drop | 3% per rail | 2.29% on `VDD`, 2.42% on `VSS`, both at `u_seq_ram` | sign-off run r7 |
+| DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows; SRAMs as black boxes); 0 router violations | sign-off run r7 |
+| Power | none stated | 48.8 mW at the workload (SRAMs 28.2 mW, an estimate) | sign-off run r7 |
+| Scan chains | 16, one domain each, lengths within 10% per domain | 10 dac (514 flops), 5 adc (474 to 475), 1 apb (637) | `make flow-check` on run r7 |
+| Scan shift | every chain shifts its pattern, also after a capture and after a joint entry | pass: 10 x 514, 4 x 474, 1 x 475 and 1 x 637 flops in three shifts; on both entries no domain clock edge found the shift enable at 1 | `tests/scan` on run r7 |
 | Clock controller pulses | two full-width pulses per capture, no short pulse, no functional edge while shifting | pass, with every fault turned down | `tests/occ` |
 | Four-state reset | no control output unknown after reset | pass | `tests/fourstate` |
-| Gate simulation | every bench run on both netlists | 22 of 22 | sign-off run r5 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off run r5 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | sign-off run r5 |
+| Gate simulation | every bench run on both netlists | 22 of 22 | sign-off run r7 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off run r7 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | sign-off run r7 |
 
 Runs are listed in `runs/runs.rst`, with a record of each in `runs/` (i1 bump array and grid, p6 placement density, e1 ECO recovery,
-r3 the first routed run on the frozen outline, r4 the clock-leaf split, r5 the signed-off run). Run r5 is run r3's routed database, built from
-synthesis at 8 threads with the flow of `a6a5a83`, taken through the ECO stage of `875685a` at 8 threads; the scripts of the stages before the ECO stage are the same
-in both commits.
+r3 the first routed run on the frozen outline, r4 the clock-leaf split, r5 the first signed-off run, r6 the adc tree's slow nets and the ECO
+stage in two passes, r7 the release run). Run r7 is `make signoff THREADS=11` in a clean checkout of `fb65ba1` with an empty build folder.
 
 ## Hand-off views
 
@@ -78,17 +82,17 @@ then gives each check the bad inputs in `tests/cases/handoff_*`, which it must t
 The first line of each view names the script that wrote it and the database with its SHA-256 (the GDS carries that line as its library name).
 The views are built, not committed. What they contain is described in the integration notes (Hand-off views).
 
-| View | File in `build/handoff/` | Written by | Checked by | Result on run r5 |
+| View | File in `build/handoff/` | Written by | Checked by | Result on run r7 |
 |---|---|---|---|---|
 | GDS | `varazze_awg.gds` | the platform's KLayout script on the hand-off DEF, then `handoff/physical_gds.py` | equal in cells, instances and shapes to the GDS that the sign-off run judged (found by its SHA-256 in the run's report); each SRAM an empty cell placed as often as the DEF places it; the run's DRC and LVS passed | pass: equal to the judged GDS; 6 SRAM references without layout; the run's DRC and LVS passed |
-| DEF | `varazze_awg.def` | `handoff/physical_views.tcl` | read back into OpenROAD against the database: die, pins, every instance's master, place and orientation, every net's connections and wire, blockages | pass: 188 pins, 252,092 instances, 103,439 nets equal |
+| DEF | `varazze_awg.def` | `handoff/physical_views.tcl` | read back into OpenROAD against the database: die, pins, every instance's master, place and orientation, every net's connections and wire, blockages | pass: 188 pins, 252,155 instances, 103,503 nets equal |
 | LEF abstract | `varazze_awg.lef` | `handoff/lef_abstract.tcl` | read back into OpenROAD against the DEF's pins (direction, use, layer, box), obstructions by layer, the keep-out free on M1 to M5, each bump feed point on an M9 pin of its rail; the block alone in a test top with every signal pin routed | pass: 188 of 188 pins; obstructions complete; keep-out free on M1 to M5; 13 and 13 feed points on their straps; 186 pins routed with 0 violations in the test top |
-| netlists | `varazze_awg.v`, `varazze_awg_physical.v` | `handoff/physical_views.tcl` | equal, instance by instance and pin by pin, to the netlists that the sign-off run exported from the database whose GDS its LVS compared | pass: 102,784 instances equal in both; every DEF component in the physical netlist |
-| SPEF | `varazze_awg_SS.spef`, `varazze_awg_FF.spef` | `handoff/timing_spef.py` from the flow's extraction | line by line against the sign-off run's extraction | pass: equal apart from the date line (5,021,553 lines each) |
-| SDC | `varazze_awg_MODE_CORNER.sdc`, func, shift and capture at SS and FF | `handoff/sdc_write.tcl`, `handoff/sdc_resolve.py` | each read by OpenSTA on the final netlist and SPEF; worst setup and hold against the sign-off run's within 0.5 ps, each port's slack against the mode SDC within 0.1 ps | pass: all six; worst setup and hold equal to sign-off's (for example shift FF hold 3.086 ps against 3.1); 186 ports within 0.002 ps |
-| Liberty | `varazze_awg_func_SS.lib`, `varazze_awg_func_FF.lib` | `handoff/liberty_write.tcl`, one corner a session, without a driving cell | the model in a wrapper against flat timing at each port: inputs within 0.5 ps, output setup within 2 ps, output hold 0 to 25 ps above flat, since the writer keeps only the late clock-to-output delay | pass: 159 ports; inputs within 0.003 ps; output setup within 0.71 ps; output hold above flat by at most 22.3 ps (SS) and 13.7 ps (FF) |
+| netlists | `varazze_awg.v`, `varazze_awg_physical.v` | `handoff/physical_views.tcl` | equal, instance by instance and pin by pin, to the netlists that the sign-off run exported from the database whose GDS its LVS compared | pass: 102,848 instances equal in both; every DEF component in the physical netlist |
+| SPEF | `varazze_awg_SS.spef`, `varazze_awg_FF.spef` | `handoff/timing_spef.py` from the flow's extraction | line by line against the sign-off run's extraction | pass: equal apart from the date line (5,023,490 lines each) |
+| SDC | `varazze_awg_MODE_CORNER.sdc`, func, shift and capture at SS and FF | `handoff/sdc_write.tcl`, `handoff/sdc_resolve.py` | each read by OpenSTA on the final netlist and SPEF; worst setup and hold against the sign-off run's within 0.5 ps, each port's slack against the mode SDC within 0.1 ps | pass: all six; worst setup and hold equal to sign-off's (for example shift FF hold 5.256 ps against 5.3); 186 ports within 0.001 ps |
+| Liberty | `varazze_awg_func_SS.lib`, `varazze_awg_func_FF.lib` | `handoff/liberty_write.tcl`, one corner a session, without a driving cell | the model in a wrapper against flat timing at each port: inputs within 0.5 ps, output setup within 2 ps, output hold 0 to 25 ps above flat, since the writer keeps only the late clock-to-output delay | pass: 159 ports; inputs within 0.002 ps; output setup within 0.71 ps; output hold above flat by at most 22.3 ps (SS) and 13.7 ps (FF) |
 | scan | `scan/varazze_awg.scan_chains`, `scan/varazze_awg.scan_protocol.json` | `handoff/scan_chains.tcl`, `handoff/scan_protocol.py` | chains traced again flop by flop in a netlist of the database; the protocol against the chains (ports, lengths, domains, one domain a chain, 10% in a domain, shift cycles) and against a simulation of the RTL controllers for the launch and capture edges | pass: 16 chains, 8,148 flops; dac launch and capture at edges 20 and 21, adc at 12 and 13, at every phase |
-| power and IR | `power/varazze_awg.power.rpt`, `ir/varazze_awg.{VDD,VSS}.ir.rpt`, `ir/varazze_awg.{VDD,VSS}.drop.png` | `handoff/power_report.py`, `handoff/ir_report.py`, `handoff/ir_map.py` | the instance sum and the SRAM additions against the sign-off run's power; the worst pin against the solver's log; each map read back with a marker at every feed point | pass: 48.86 mW; worst drop 16.1 mV (VDD) and 17.0 mV (VSS); 13 of 13 feed points marked on each map |
+| power and IR | `power/varazze_awg.power.rpt`, `ir/varazze_awg.{VDD,VSS}.ir.rpt`, `ir/varazze_awg.{VDD,VSS}.drop.png` | `handoff/power_report.py`, `handoff/ir_report.py`, `handoff/ir_map.py` | the instance sum and the SRAM additions against the sign-off run's power; the worst pin against the solver's log; each map read back with a marker at every feed point | pass: 48.80 mW; worst drop 16.1 mV (VDD) and 17.0 mV (VSS); 13 of 13 feed points marked on each map |
 
 The netlist is tied to the GDS through the sign-off run's LVS: the netlists equal the run's own export of the database whose GDS its LVS compared,
 and the hand-off GDS equals that GDS. That LVS traces metal and vias to the cells' pins (no device comparison, since the kit has no LVS deck),
@@ -113,7 +117,11 @@ that the run did not judge. Not checked: chip-level routing with the PLL in the 
 - A joint rise of `scan_mode` and `scan_en` is safe in the APB domain only if `apb_clk` does not rise in the nanosecond before it (design review T3);
   no sign-off mode times that margin and no test covers it. The return to func relies on the tester rule that `scan_mode` falls 40 ns after `scan_en` (T2).
 - The ECO stage's clock-leaf split uses 55 ps at the slow corner as a stand-in for sign-off's 60 ps at TT, a ratio read on one run (r3).
+  Its split of tree nets uses 90 ps at a buffer's input, set between the readings of one run (r6: the three adc nets it splits read 100.1 to
+  199.5 ps, no dac net over 79 ps). A copy of a driver lengthens the net that feeds it, and nothing bounds that net's slew but the sign-off limits.
   Its DRT-1231 recovery ran once on a provoked case (run e1); the stop after a repeated net has not run.
+- The ECO stage's clock pass times its edits on the extraction of the database before them; only the repair pass, on its own extraction, is
+  accurate (run r6b). Each pass runs a detailed route over the whole design.
 - The shift-mode budgets of the functional inputs are added in the ECO stage, not in the flow's constraints, so their hold is repaired only after routing.
 - The `adc_clk` controller stands at the centre of its registers, not at its pin as the plan had it, and each controller's own registers get a clock buffer at global route.
 - The IR feed points are the bump sites moved onto the nearest M9 strap of their rail, by up to 8.3 um, each fed as one point; the chip's drop to the bumps adds to the block's.
