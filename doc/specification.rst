@@ -508,6 +508,7 @@ so in shift ``scan_clk`` had to come about 200 um from its pin to the controller
 and shift insertion came to 431 ps against 350 (run c1).
 At the branch point both trunks feed the same tree: ``adc_clk`` comes about 100 um from its pin and ``scan_clk`` about 120 um from its pin,
 each with two buffers on the ``dac_clk`` trunk's non-default rule.
+On the final layout the ``adc_clk`` insertion is 291.0 ps in func and 330.8 ps in shift (run r7), after the ECO stage split three slow nets of the tree (run r6).
 The registers inside each controller hang on the end of its trunk, so they get a clock buffer of their own among them,
 which keeps their clock slew within 60 ps at the typical corner.
 Memory clock pins are balanced with the registers that talk to them.

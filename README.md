@@ -120,6 +120,8 @@ that the run did not judge. Not checked: chip-level routing with the PLL in the 
   Its split of tree nets uses 90 ps at a buffer's input, set between the readings of one run (r6: the three adc nets it splits read 100.1 to
   199.5 ps, no dac net over 79 ps). A copy of a driver lengthens the net that feeds it, and nothing bounds that net's slew but the sign-off limits.
   Its DRT-1231 recovery ran once on a provoked case (run e1); the stop after a repeated net has not run.
+- The slow nets of the adc tree come from the clock-tree stage, which is unchanged: the ECO stage mends them after routing, so a change that
+  moves the tree can bring others, and only the ECO stage's 90 ps rule would catch them.
 - The ECO stage's clock pass times its edits on the extraction of the database before them; only the repair pass, on its own extraction, is
   accurate (run r6b). Each pass runs a detailed route over the whole design.
 - The shift-mode budgets of the functional inputs are added in the ECO stage, not in the flow's constraints, so their hold is repaired only after routing.
