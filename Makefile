@@ -7,6 +7,7 @@ FLOW_THREADS ?= $(THREADS)
 
 -include flow/flow.mk
 -include handoff/handoff.mk
+-include scripts/paths.mk
 
 .PHONY: all cases rtl-lint bench mutants function occ fourstate scan-sim ci signoff
 
@@ -49,9 +50,9 @@ ci:
 	bash .ci/checks
 
 # The whole sign-off: every stage from the RTL to GDS, the sign-off command on
-# the routed design, the project's own checks on the same database, then the
-# hand-off views and their checks. Each part runs even when an earlier one
-# fails, and the target fails if any did.
+# the routed design, the project's own checks on the same database, the worst
+# paths of each mode, then the hand-off views and their checks. Each part runs
+# even when an earlier one fails, and the target fails if any did.
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
 
@@ -59,6 +60,7 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory worst-paths worst-paths-cases || status=1; \
 	$(MAKE) --no-print-directory -k handoff handoff-check || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo some part FAILED)"; \
 	exit $$status
@@ -70,6 +72,7 @@ own-checks:
 	$(MAKE) --no-print-directory flow-check-cases || status=1; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) --no-print-directory clock-check-cases || status=1; \
+	$(MAKE) --no-print-directory clock-nets CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
 	bash tests/scan/run.sh --database $(FINAL_DB) || status=1; \
 	bash tests/occ/run.sh || status=1; \
 	bash tests/fourstate/run.sh || status=1; \
