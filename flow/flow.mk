@@ -44,7 +44,7 @@ $(FLOW_BUILD)/2_floorplan.stamp: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FL
 $(FLOW_BUILD)/3_pdn.stamp: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/4_scan.stamp: $(FLOW_BUILD)/3_pdn.odb flow/scan.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/5_1_global.stamp: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/check_macros.tcl flow/open.tcl $(FLOW_COMMON)
-$(FLOW_BUILD)/5_place.stamp: $(FLOW_BUILD)/5_1_global.odb flow/place.tcl flow/open.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/5_place.stamp: $(FLOW_BUILD)/5_1_global.odb flow/place.tcl flow/spares.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/5_place.odb flow/report_place.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/6_cts.stamp: $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
 

@@ -1,5 +1,8 @@
 source [file dirname [info script]]/open.tcl
 
+# spare cells, before legalization
+source [file dirname [info script]]/spares.tcl
+
 # Every switching port gets a buffer of its own.
 buffer_ports
 estimate_parasitics -placement

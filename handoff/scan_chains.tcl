@@ -198,8 +198,11 @@ while {[set out_port [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {
   incr index
 }
 
+# Spare flops have their clock and scan pins tied low until an ECO wires
+# them, so they are left out.
 foreach inst [$block getInsts] {
-  if {[cell_kind $inst] eq "flop" && ![dict exists $on_chain [string map {\\ ""} [$inst getName]]]} {
+  if {[cell_kind $inst] eq "flop" && ![string match spare_* [$inst getName]] \
+      && ![dict exists $on_chain [string map {\\ ""} [$inst getName]]]} {
     lappend errors "scan flop [$inst getName] is on no chain"
   }
 }

@@ -352,7 +352,9 @@ def main():
         if domains == [chain["domain"]]:
             lengths.setdefault(chain["domain"], []).append(len(flops))
 
-    scan_flops = {name for name, (master, _) in cells.items() if kind(master) == "flop"}
+    # Spare flops have their clock and scan pins tied low until an ECO wires
+    # them, so they are left out.
+    scan_flops = {name for name, (master, _) in cells.items() if kind(master) == "flop" and not name.startswith("spare_")}
     left = sorted(scan_flops - set(on_chain))
     result(not left and scan_flops, f"every scan flop on a chain ({len(left)} of {len(scan_flops)} left over"
            + (f", first {left[0]}" if left else "") + ")")

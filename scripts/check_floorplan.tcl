@@ -364,6 +364,236 @@ if {[llength $controller] > 0} {
   result 0 "dac_clk controller placed"
 }
 
+# spare cells
+# The grid divides the core into 8 by 5 equal cells, with a group at the
+# centre of each cell whose centre lies 3 um clear of the macros' 2 um halos,
+# the blockages and the core edge. Spares are made before legalization, so a
+# legalized database must have them, while global placement has none yet.
+set spare_set {INVx1 6 NAND2x1 5 NOR2x1 5 XOR2x2 3 AOI21x1 2 OAI21x1 2 AO22x1 3 BUFx2 2 SDFHx1 4 TIELOx1 1}
+set spare_named {
+  dac_out  {^u_dac\.u_band[01]\.u_output\.dac_}
+  apb_regs {^u_apb\.}
+  corr_rx  {^u_dac\.u_corr_rx\.}
+}
+set spare_columns 8
+set spare_rows 5
+set spare_tolerance [ord::microns_to_dbu 3.0]
+set spare_reach [ord::microns_to_dbu 10.0]
+set spare_spread [ord::microns_to_dbu 8.0]
+
+set groups [dict create]
+set strays {}
+set site_width [ord::microns_to_dbu 0.054]
+set sampled 0
+set on_sites 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    if {[regexp {^spare_(c[0-9]+r[0-9]+|dac_out|apb_regs|corr_rx)_} $name -> group]} {
+      dict lappend groups $group $inst
+    } else {
+      lappend strays $name
+    }
+  }
+  if {$sampled < 5000 && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [$inst getLocation] x y
+    incr sampled
+    if {($x - [$core xMin]) % $site_width == 0 && ($y - [$core yMin]) % $row_height == 0} {
+      incr on_sites
+    }
+  }
+}
+set legalized [expr {$sampled > 0 && $on_sites > 0.99 * $sampled}]
+
+if {[dict size $groups] == 0 && [llength $strays] == 0 && !$legalized} {
+  puts [format "note  spare cells not checked: none made yet, and only %d of %d sampled cells stand on sites (global placement)" \
+    $on_sites $sampled]
+} else {
+  result [expr {[llength $strays] == 0}] "every spare cell in a known group [lrange $strays 0 4]"
+
+  proc spare_centre {insts} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      set inst_box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$inst_box xMin] + [$inst_box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$inst_box yMin] + [$inst_box yMax]) / 2.0}]
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  }
+
+  # obstacles as the grid sees them
+  set spare_obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set widen [expr {[ord::microns_to_dbu 2.0] + $spare_tolerance}]
+      lassign [box [$inst getBBox]] x1 y1 x2 y2
+      lappend spare_obstacles [list [expr {$x1 - $widen}] [expr {$y1 - $widen}] [expr {$x2 + $widen}] [expr {$y2 + $widen}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lassign [box [$blockage getBBox]] x1 y1 x2 y2
+    lappend spare_obstacles [list [expr {$x1 - $spare_tolerance}] [expr {$y1 - $spare_tolerance}] \
+      [expr {$x2 + $spare_tolerance}] [expr {$y2 + $spare_tolerance}]]
+  }
+
+  # set of each group
+  set total 0
+  set used 0
+  set loose 0
+  set touched_flops 0
+  set free_logic 0
+  set unpowered 0
+  dict for {group insts} $groups {
+    set counts [dict create]
+    foreach inst $insts {
+      regexp {^([A-Za-z0-9]+)_ASAP7} [[$inst getMaster] getName] -> cell
+      dict incr counts $cell
+      set sequential [[$inst getMaster] isSequential]
+      if {$sequential && [$inst isDoNotTouch]} {
+        incr touched_flops
+      } elseif {!$sequential && ![$inst isDoNotTouch]} {
+        incr free_logic
+      }
+
+      # A spare counts as used once an output drives a net. An unused one
+      # has every input on a TIELO, the flops' clock pins too.
+      set driving 0
+      set tied 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && ($net eq "NULL" || [$net getSigType] ne $type)} {
+          incr unpowered
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set driving 1
+        }
+        if {[$iterm isInputSignal]} {
+          set low 0
+          if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+                set low 1
+              }
+            }
+          }
+          set tied [expr {$tied && $low}]
+        }
+      }
+      if {$driving && ![string match TIE* [[$inst getMaster] getName]]} {
+        incr used
+      } elseif {!$driving && !$tied} {
+        incr loose
+      }
+    }
+    set expected [dict create {*}$spare_set]
+    set same [expr {[lsort -stride 2 $counts] eq [lsort -stride 2 $expected]}]
+    lassign [spare_centre $insts] centre_x centre_y
+    set spread 0
+    foreach inst $insts {
+      set inst_box [$inst getBBox]
+      set spread [expr {max($spread, abs(([$inst_box xMin] + [$inst_box xMax]) / 2.0 - $centre_x) \
+        + abs(([$inst_box yMin] + [$inst_box yMax]) / 2.0 - $centre_y))}]
+    }
+    result [expr {$same && $spread <= $spare_spread}] [format "spare group %-8s %2d cells within %.1f um of (%.2f, %.2f) um%s" \
+      $group [llength $insts] [um [expr {round($spread)}]] [um [expr {round($centre_x)}]] [um [expr {round($centre_y)}]] \
+      [expr {$same ? "" : ", set [lsort -stride 2 $counts]"}]]
+    incr total [llength $insts]
+  }
+  result [expr {$touched_flops == 0}] "no spare flop is dont_touch ($touched_flops), so the tree builder passes them"
+  result [expr {$free_logic == 0}] "every spare gate and tie cell is dont_touch ($free_logic free)"
+  result [expr {$loose == 0}] "every unused spare has its inputs on a TIELO ($loose not, $used in use)"
+  result [expr {$unpowered == 0}] "every spare supply pin on its net ($unpowered not), since global_connect skips dont_touch cells"
+
+  # grid
+  set pitch_x [expr {[$core dx] / double($spare_columns)}]
+  set pitch_y [expr {[$core dy] / double($spare_rows)}]
+  set sites 0
+  set present {}
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+      set group c${column}r${row}
+      set x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
+      set y [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
+      set free [expr {$x - $spare_tolerance >= [$core xMin] && $x + $spare_tolerance <= [$core xMax] \
+        && $y - $spare_tolerance >= [$core yMin] && $y + $spare_tolerance <= [$core yMax]}]
+      foreach obstacle $spare_obstacles {
+        lassign $obstacle x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+          set free 0
+        }
+      }
+      if {!$free} {
+        if {[dict exists $groups $group]} {
+          result 0 "spare group $group on a blocked grid site"
+        }
+        continue
+      }
+      incr sites
+      if {![dict exists $groups $group]} {
+        result 0 [format "spare group %s present at its grid site (%.2f, %.2f) um" $group [um [expr {round($x)}]] [um [expr {round($y)}]]]
+        continue
+      }
+      lassign [spare_centre [dict get $groups $group]] centre_x centre_y
+      set offset [expr {hypot($centre_x - $x, $centre_y - $y)}]
+      if {$offset > $spare_tolerance} {
+        result 0 [format "spare group %s %.2f um from its grid site (%.2f, %.2f) um" $group [um [expr {round($offset)}]] \
+          [um [expr {round($x)}]] [um [expr {round($y)}]]]
+      }
+      dict set present $group [list $column $row $centre_x $centre_y]
+    }
+  }
+
+  # Neighbours are the next present groups to the east and to the north.
+  set widest 0.0
+  set widest_pair ""
+  set far 0
+  dict for {group place} $present {
+    lassign $place column row centre_x centre_y
+    foreach {neighbour pitch} [list c[expr {$column + 1}]r$row $pitch_x c${column}r[expr {$row + 1}] $pitch_y] {
+      if {![dict exists $present $neighbour]} {
+        continue
+      }
+      lassign [dict get $present $neighbour] - - other_x other_y
+      set distance [expr {hypot($other_x - $centre_x, $other_y - $centre_y)}]
+      if {$distance > $pitch + $spare_tolerance} {
+        incr far
+      }
+      if {$distance - $pitch > $widest} {
+        set widest [expr {$distance - $pitch}]
+        set widest_pair "$group to $neighbour"
+      }
+    }
+  }
+  result [expr {$far == 0 && [dict size $present] == $sites}] \
+    [format "spare grid %d of %d sites, %.2f x %.2f um pitch; neighbours at most %.2f um over the pitch (%s), limit %.1f um" \
+      [dict size $present] $sites [um [expr {round($pitch_x)}]] [um [expr {round($pitch_y)}]] [um [expr {round($widest)}]] \
+      $widest_pair [um $spare_tolerance]]
+
+  # named groups
+  foreach {group pattern} $spare_named {
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isSequential] && [regexp $pattern [$inst getName]]} {
+        lappend registers $inst
+      }
+    }
+    if {![dict exists $groups $group] || [llength $registers] == 0} {
+      result 0 "spare group $group beside its [llength $registers] registers"
+      continue
+    }
+    lassign [spare_centre $registers] register_x register_y
+    lassign [spare_centre [dict get $groups $group]] centre_x centre_y
+    set distance [expr {hypot($centre_x - $register_x, $centre_y - $register_y)}]
+    result [expr {$distance <= $spare_reach}] [format "spare group %s %.2f um from the centre of its %d registers (limit %.0f um)" \
+      $group [um [expr {round($distance)}]] [llength $registers] [um $spare_reach]]
+  }
+
+  result [expr {[dict size $groups] == $sites + [dict size $spare_named]}] \
+    [format "spare cells %d in %d groups (%d grid sites and %d named)" $total [dict size $groups] $sites [dict size $spare_named]]
+}
+
 # scan chains
 # A chain runs from scan_in[i] through SI and QN of its flops to scan_out[i],
 # with port buffers allowed at both ends. The domain of a flop is the clock
@@ -459,9 +689,11 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Spare flops have their scan pins tied low until an ECO wires them, so they
+# are left out.
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops $inst 0
     if {[regexp {^u_(rst|occ)_} [$inst getName]]} {
       result 0 "[$inst getName] is a reset synchronizer or clock controller flop on a chain"

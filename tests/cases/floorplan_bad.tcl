@@ -51,4 +51,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the spares as placement makes them, then one grid group removed, one moved
+# 18 um east, the correction receiver's group moved 40 um west, one spare flop
+# made dont_touch, one gate made free, one input left open, one supply pin
+# cut, one multiplexer taken from a group and one spare outside any group
+source [file dirname [info script]]/../../flow/spares.tcl
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_c2r1_* $name] || $name eq "spare_c3r0_mux_2"} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  } elseif {[string match spare_c4r2_* $name] || [string match spare_corr_rx_* $name]} {
+    lassign [$inst getLocation] x y
+    set shift [ord::microns_to_dbu [expr {[string match spare_c4r2_* $name] ? 18.0 : -40.0}]]
+    $inst setLocation [expr {$x + $shift}] $y
+  }
+}
+odb::dbNet_destroy [$block findNet spare_c2r1_low]
+[$block findInst spare_c0r0_flop_0] setDoNotTouch 1
+[$block findInst spare_c0r0_nand_0] setDoNotTouch 0
+set extra [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] spare_extra]
+$extra setLocation [ord::microns_to_dbu 60.0] [ord::microns_to_dbu 60.0]
+$extra setPlacementStatus PLACED
+foreach {name pin} {spare_c0r1_inv_0 A spare_c1r0_xor_0 VDD} {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] disconnect
+  $inst setDoNotTouch 1
+}
+
 write_db $::env(FLOW_BUILD)/cases/floorplan_bad.odb

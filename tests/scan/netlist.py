@@ -160,7 +160,10 @@ def main():
     args = parser.parse_args()
 
     text, cells, drivers = read_netlist(args.netlist)
-    scan_flops = {name for name, (master, _) in cells.items() if base_of(master).startswith("SDF")}
+    # Spare flops have their clock and scan pins tied low until an ECO wires
+    # them, so they are left out.
+    scan_flops = {name for name, (master, _) in cells.items()
+                  if base_of(master).startswith("SDF") and not name.startswith("spare_")}
 
     on_chain = {}
     problems = []
