@@ -41,7 +41,7 @@ The first line of each view names the script that wrote it and the database it c
      - func, shift and capture, each at SS and FF (six files)
    * - Liberty
      - timing model of the ports in func
-     - SS (0.63 V, 100 C) and FF, one file each
+     - SS (0.63 V, 100 C) and FF, a late and an early file each
    * - scan
      - the chains (ports, length, flip-flops in order with their polarity) and the test protocol in machine-readable form
      -
@@ -49,11 +49,71 @@ The first line of each view names the script that wrote it and the database it c
      - power at the workload, the IR reports of both rails and their drop maps
      - TT, func
 
-Each Liberty view is written in a session that has only that corner loaded, because with several corners loaded the fast view gets the slow clock-to-output and hides hold at the top.
+Each corner has two Liberty files with the same cell, pins and input checks. The late file (``varazze_awg_func_SS.lib``) holds the late
+clock-to-output delays and is read for setup, and the early file (``varazze_awg_func_SS_early.lib``) holds the early ones and is read for hold:
+
+.. code-block:: tcl
+
+   read_liberty -max varazze_awg_func_SS.lib
+   read_liberty -min varazze_awg_func_SS_early.lib
+
+The FF pair is read the same way. The early clock-to-output delays are shorter than the late ones by up to 22.9 ps at SS and 14.1 ps at FF at 10 fF,
+because the kit's cells give a lower input capacitance for early analysis, which speeds up the clock tree and the output path.
+Each clock-to-output table is the flat timing of the final netlist and SPEF at each load of its axis, so it includes the wire from the output
+buffer to the pin, and the output pins carry no capacitance of their own.
+Each view is written in a session that has only that corner loaded, because with several corners loaded the fast view gets the slow clock-to-output.
 The views are written from constraints without a driving cell, so no arc contains a driver from outside the block, and input arcs assume a sharp edge at the pin.
-The models carry no OCV derate, so the chip top applies its own. Their hold figures at the outputs are optimistic, because the writer keeps only the late clock-to-output delay
-(by up to 22.3 ps at SS and 13.7 ps at FF on run r7), so the chip top must subtract that margin or time hold at the outputs with the block's SDC.
+The models carry no OCV derate, so the chip top applies its own.
 The reset ports' arcs come from the SDC's assertion bounds, which are the requirement. Shift and capture have SDCs but no Liberty model.
+
+``make handoff-timing-check`` times each pair in a wrapper against the flat netlist and SPEF at every port, with the func SDC less its derates,
+internal objects and driving cells, and 10 fF on each output. No port may read more than 0.5 ps optimistic, in setup with the late file or in hold with the early one.
+On release 1.0's database (run r7) the largest differences were these. Each entry gives the largest optimism and then the largest
+pessimism of the model against flat timing in that group of ports, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - DAC and marker outputs
+     - 50
+     - 0.107, 0.210
+     - 0.232, 0.113
+     - 0.112, 0.220
+     - 0.221, 0.107
+   * - APB outputs
+     - 34
+     - 0.000, 0.028
+     - 0.014, 0.000
+     - 0.000, 0.005
+     - 0.003, 0.002
+   * - loopback inputs (``adc_data``)
+     - 12
+     - 0.000, 0.001
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - APB inputs
+     - 47
+     - 0.002, 0.002
+     - 0.000, 0.000
+     - 0.002, 0.002
+     - 0.000, 0.000
+   * - scan outputs
+     - 16
+     - not timed in func
+     -
+     -
+     -
+
+The differences at the outputs come from the linear interpolation between the 13 timed loads, which at 10 fF lay within 0.23 ps of a
+separate flat timing at that load on run r7. Other loads were not compared. The input checks are scalars taken from the same timing graph.
+The clock, reset and two unread address ports and the scan inputs, which are constant in func, are not compared.
 How each view was checked is listed in the README (Hand-off views).
 
 The kit's SRAM macros have an abstract and a typical timing view but no layout, so their layout must come from the chip top.

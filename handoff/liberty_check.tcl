@@ -25,7 +25,8 @@ if {$::env(TIMING_SIDE) eq "flat"} {
   link_design varazze_awg
   read_spef $::env(TIMING_SPEF)
 } else {
-  read_liberty $::env(TIMING_LIBERTY)
+  read_liberty -max $::env(TIMING_LIBERTY)
+  read_liberty -min $::env(TIMING_EARLY_LIBERTY)
 
   # wrapper with the block's ports, so that the SDC finds them by name
   set channel [open $::env(TIMING_LIBERTY)]

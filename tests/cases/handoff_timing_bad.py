@@ -37,21 +37,31 @@ def sdc(text_in, out):
         raise SystemExit("the SDC has no reason comment or no dac0_i[0] budget")
 
 
+def clock_to_output(text, port, shift):
+    for table in ("cell_rise", "cell_fall"):
+        pin = re.search(r'pin\("' + re.escape(port) + r'"\) \{.*?' + table +
+                        r'\(template_\d+\) \{\s*index_1\([^)]*\);\s*values\("([^"]*)"\)', text, re.S)
+        moved = ",".join(f"{float(value) + shift:.5f}" for value in pin.group(1).split(","))
+        text = text[:pin.start(1)] + moved + text[pin.end(1):]
+    return text
+
+
 def liberty(text_in, out):
-    # the header dropped, adc_data[0] setup and the dac0_i[0] delay each 20 ps larger
+    # late model: the header dropped, adc_data[0] setup and the dac0_i[0] delay each 20 ps smaller
     text = "".join(text_in)
     text = text.split("\n", 1)[1]
     pin = re.search(r'pin\("adc_data\[0\]"\) \{.*?timing_type : setup_rising;(.*?)\n      \}', text, re.S)
-    later = re.sub(r'values\("(-?[\d.]+)"\)', lambda value: f'values("{float(value.group(1)) + 20:.5f}")', pin.group(1))
-    text = text[:pin.start(1)] + later + text[pin.end(1):]
-    pin = re.search(r'pin\("dac0_i\[0\]"\) \{.*?cell_rise\(template_\d+\) \{\s*index_1\([^)]*\);\s*values\("([^"]*)"\)',
-                    text, re.S)
-    later = ",".join(f"{float(value) + 20:.5f}" for value in pin.group(1).split(","))
-    text = text[:pin.start(1)] + later + text[pin.end(1):]
-    out.write(text)
+    earlier = re.sub(r'values\("(-?[\d.]+)"\)', lambda value: f'values("{float(value.group(1)) - 20:.5f}")', pin.group(1))
+    text = text[:pin.start(1)] + earlier + text[pin.end(1):]
+    out.write(clock_to_output(text, "dac0_i[0]", -20))
+
+
+def liberty_early(text_in, out):
+    # early model: the dac1_mark delay 1 ps later
+    out.write(clock_to_output("".join(text_in), "dac1_mark", 1))
 
 
 if __name__ == "__main__":
     view, source, target = sys.argv[1:4]
     with open(source) as text_in, open(target, "w") as out:
-        {"spef": spef, "sdc": sdc, "liberty": liberty}[view](text_in, out)
+        {"spef": spef, "sdc": sdc, "liberty": liberty, "liberty_early": liberty_early}[view](text_in, out)
