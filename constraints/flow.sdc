@@ -51,6 +51,19 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 4000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# functional ports in shift and capture
+# In shift every register runs on scan_clk, and in capture the APB registers do, so the functional ports keep their
+# budgets against scan_clk as well, as the shift and capture constraints give them. Without these, placement, the
+# clock tree and global-route repair never saw shift hold from adc_data, which missed by 10.2 ps at FF (runs r3 and r4).
+set_input_delay {*}$outside -max 800 -add_delay [get_ports adc_data*]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports adc_data*]
+set_output_delay {*}$outside -max 400 -add_delay [get_ports {dac0_* dac1_*}]
+set_output_delay {*}$outside -min 0 -add_delay [get_ports {dac0_* dac1_*}]
+set_input_delay {*}$outside -max 5000 -add_delay $apb_inputs
+set_input_delay {*}$outside -min 0 -add_delay $apb_inputs
+set_output_delay {*}$outside -max 5000 -add_delay $apb_outputs
+set_output_delay {*}$outside -min 0 -add_delay $apb_outputs
+
 # shift enables
 # functional_stopped reaches the SE pins only in shift, where the tester leaves 40 ns after a change of scan_en
 # before the next scan_clk edge. The flow bounds the path at 5 ns, as the shift constraints do.

@@ -200,6 +200,41 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# slow clock nets
+# The tree builder leaves some leaves wider than its clustering diameter and,
+# where a domain's sinks spread far, tree nets of 100 um with up to 13 leaf
+# buffers on one BUFx12. On run r7's trees the three leaves whose farthest
+# sink lay 51 to 62 um from the driver read 55.7 to 68.3 ps at extraction, and
+# the three adc tree nets that reached 100 to 119 um read 100.1 to 199.5 ps.
+# Extraction read leaves up to 1.6 times and tree nets up to 1.2 times these
+# placement estimates, so leaves are bounded by reach as well as slew, and the
+# bounds keep every net under the ECO stage's 55 ps at a leaf and 90 ps in the
+# tree. A tree net can stay slow with no far load once copies below it load
+# it, so a slow net's BUFx12 driver also becomes a BUFx16f. A bound of 65 ps
+# split so many nets that their copies loaded the dac root, and the dac skew
+# rose from 41.2 to 69.1 ps at this stage.
+source [file dirname [info script]]/clock_nets.tcl
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set slow [slow_clock_nets 45.0 45.0 75.0 stdout]
+  if {![llength $slow]} {
+    break
+  }
+  foreach net $slow {
+    split_clock_net $net clkbuf_split stdout
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_SL" && \
+        [[[$driver findITerm A] getNet] getSigType] eq "CLOCK"} {
+        $driver swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+        puts "[$driver getName]: BUFx16f for [$net getName]"
+      }
+    }
+  }
+  detailed_placement
+}
+
 # legalize the tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -255,4 +290,7 @@ set reports $::env(FLOW_BUILD)/reports
 set report [open $reports/cts.txt w]
 slack_table $report
 cell_summary $report
+close $report
+set report [open $reports/cts_clock_nets.txt w]
+clock_net_table $report "after the clock tree stage, placement estimates"
 close $report

@@ -30,19 +30,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_BUILD)/$::env(FLOW_SPEF)
 }
 
-# shift port budgets
-# In shift the functional inputs keep their budgets, counted from the mean
-# arrival of scan_clk, which runs about 60 ps ahead of the adc tree in shift.
-# The flow's constraints time them against the functional clocks only, so
-# hold from adc_data missed by 10.2 ps at FF in shift (run r4). The budgets
-# are added here, and the repair below sees them.
-set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 800 -add_delay [get_ports adc_data*]
-set_input_delay {*}$outside -min 0 -add_delay [get_ports adc_data*]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay {*}$outside -max 5000 -add_delay $apb_inputs
-set_input_delay {*}$outside -min 0 -add_delay $apb_inputs
-
 set report [open $reports/eco_$pass.txt w]
 puts $report "$pass pass, before the ECO, extracted parasitics"
 slack_table $report
@@ -68,64 +55,16 @@ foreach unit {occ_dac occ_adc} {
   }
 }
 
-# clock leaves
+# slow clock nets
 # Sign-off allows 60 ps of slew at a register's clock pin at the typical
-# corner, which these parasitics read about 7% higher at the slow corner. A
-# leaf whose sinks pass 55 ps here is split: the loads more than 30 um from
-# its driver get a copy of that driver beside them, one for each side. The
-# uniform placement spread an APB leaf over 77 um, and its far end read
-# 63.7 ps at sign-off (run r3).
-set slow_leaves {}
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
-      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  if {$worst > 55.0} {
-    lappend slow_leaves $net
-    puts $report [format "clock leaf %s: %.1f ps at its slowest sink" [$net getName] $worst]
-  }
-}
-if {[llength $slow_leaves]} {
+# corner, which these parasitics read about 7% higher at the slow corner, so a
+# leaf over 55 ps here is split. A tree net is split over 90 ps at a buffer's
+# input. The tree stage splits with tighter bounds on placement estimates, so
+# this pass should find nothing.
+source [file dirname [info script]]/clock_nets.tcl
+set slow_clock_nets [slow_clock_nets 55.0 1e6 90.0 $report]
+if {[llength $slow_clock_nets]} {
   lappend clock_missed clock_slew
-}
-
-# clock tree nets between buffers
-# The tree builder left the last adc level before the leaves with nets of
-# 100 um and 13 leaf buffers on one BUFx12. The farthest leaf buffer saw
-# 186.7 ps of slew and took 38.6 ps, and its 279 registers were the only adc
-# sinks over 340 ps of insertion in shift (367.1 ps, run r6 before this
-# rule). Such a net, with more than 90 ps at a buffer's input here, is split
-# like a slow leaf, after the leaves, so that copies of leaf drivers count
-# among its loads. The dac tree's nets read at most 79 ps and its insertion
-# is 293.3 ps (run r5), so they are left as they are.
-set slow_trunks {}
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]] || $net in $slow_leaves} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
-      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  if {$worst > 90.0} {
-    lappend slow_trunks $net
-    puts $report [format "clock tree net %s: %.1f ps at its slowest buffer" [$net getName] $worst]
-  }
-}
-if {[llength $slow_trunks]} {
-  lappend clock_missed tree_slew
 }
 # Each pass mends only its own kind. What the other kind misses is reported:
 # timing before the clock pass, and slow clock nets left after it.
@@ -135,8 +74,7 @@ if {$pass eq "clock"} {
 } else {
   set missed $timing_missed
   set other $clock_missed
-  set slow_leaves {}
-  set slow_trunks {}
+  set slow_clock_nets {}
 }
 if {[llength $other]} {
   puts $report "missed, for the other pass: [lsort -unique $other]"
@@ -187,77 +125,8 @@ if {$pass eq "clock"} {
   buffer_controller_clocks $report
 }
 
-# Each side's far loads move to a copy of the leaf's driver, placed at their
-# centre and fed from the net that feeds the driver, so that they keep the
-# same number of tree levels. A buffer inserted on the leaf itself added a
-# level, and the adc_clk insertion in shift rose from 329.3 ps (run r2) to
-# 367.1 ps (run r5), against 350 ps.
-set split 0
-foreach net [concat $slow_leaves $slow_trunks] {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [llength [$net getBTerms]]} {
-    error "clock leaf [$net getName] has no single driving cell"
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  set sides [dict create]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    set dx [expr {$x - $driver_x}]
-    set dy [expr {$y - $driver_y}]
-    if {abs($dx) + abs($dy) <= [ord::microns_to_dbu 30]} {
-      continue
-    }
-    if {abs($dx) >= abs($dy)} {
-      set side [expr {$dx > 0 ? "east" : "west"}]
-    } else {
-      set side [expr {$dy > 0 ? "north" : "south"}]
-    }
-    dict lappend sides $side $iterm
-  }
-  dict for {side iterms} $sides {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $iterms]}]
-    set y [expr {$sum_y / [llength $iterms]}]
-    set clone [odb::dbInst_create $block [$driver getMaster] clock_split_$split]
-    set clone_net [odb::dbNet_create $block clock_split_${split}_net]
-    $clone_net setSigType CLOCK
-    foreach pin [$driver getITerms] {
-      set pin_net [$pin getNet]
-      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set copy [$clone findITerm [[$pin getMTerm] getName]]
-      if {[$pin isOutputSignal]} {
-        $copy connect $clone_net
-      } else {
-        $copy connect $pin_net
-      }
-    }
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    puts $report [format "clock_split_%d: copy of %s (%s) for %d %s loads of %s, placed at (%.1f, %.1f)" $split \
-      [$driver getName] [[$driver getMaster] getName] [llength $iterms] $side [$net getName] \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr split
-  }
+foreach net $slow_clock_nets {
+  split_clock_net $net clock_split $report
 }
 
 # Slew is repaired with a margin, since sign-off's parasitics read up to 4%

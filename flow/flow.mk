@@ -46,7 +46,7 @@ $(FLOW_BUILD)/4_scan.stamp: $(FLOW_BUILD)/3_pdn.odb flow/scan.tcl flow/open.tcl 
 $(FLOW_BUILD)/5_1_global.stamp: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/check_macros.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/5_place.stamp: $(FLOW_BUILD)/5_1_global.odb flow/place.tcl flow/spares.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/5_place.odb flow/report_place.tcl flow/open.tcl $(FLOW_COMMON)
-$(FLOW_BUILD)/6_cts.stamp: $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_cts.stamp: $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl $(FLOW_COMMON)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.stamp
 	@test -n "$(FLOW_SDC)" || { echo "no constraints/flow.sdc or constraints/func.sdc"; exit 1; }
@@ -131,6 +131,15 @@ clock-check: $(CLOCK_DB)
 	  grep -E "^(corner|domain|dac_clk|adc_clk|PASS|FAIL|clock report)|Error" $$log; \
 	done; done; exit $$status
 
+# worst input slew of every clock net on the final extraction
+.PHONY: clock-nets
+clock-nets: $(CLOCK_DB)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	CLOCK_NETS_DB=$(CLOCK_DB) CLOCK_NETS_SPEF=$(CLOCK_SPEF) CLOCK_NETS_REPORT=$(FLOW_BUILD)/reports/clock_nets.txt \
+	  FLOW_SDC=$(abspath $(FLOW_SDC)) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/clock_nets.tcl \
+	  > $(FLOW_BUILD)/logs/clock_nets.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/clock_nets.log; exit 1; }
+	grep -E "^(clock nets|worst|[0-9]+ clock nets)" $(FLOW_BUILD)/reports/clock_nets.txt
+
 clock-check-cases: $(FLOW_BUILD)/6_cts.odb
 	mkdir -p $(FLOW_BUILD)/cases
 	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init tests/cases/clock_bad.tcl > $(FLOW_BUILD)/logs/clock_bad.log 2>&1
@@ -149,13 +158,13 @@ eco: $(FLOW_BUILD)/9_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/7_grt.stamp: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl flow/controller_clocks.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/7_grt.stamp: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl flow/controller_clocks.tcl flow/corners.tcl flow/clock_nets.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/8_route.stamp: $(FLOW_BUILD)/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/8_fill.stamp: $(FLOW_BUILD)/8_route.odb flow/fill.tcl flow/fill_rows.tcl flow/libraries.tcl
 $(FLOW_BUILD)/8_fill_spef.stamp: $(FLOW_BUILD)/8_fill.odb flow/extract.tcl
-$(FLOW_BUILD)/9_clock.stamp: $(FLOW_BUILD)/8_fill.odb $(FLOW_BUILD)/8_fill.spef flow/eco.tcl flow/controller_clocks.tcl flow/fill_rows.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/9_clock.stamp: $(FLOW_BUILD)/8_fill.odb $(FLOW_BUILD)/8_fill.spef flow/eco.tcl flow/clock_nets.tcl flow/controller_clocks.tcl flow/fill_rows.tcl flow/corners.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/9_clock_spef.stamp: $(FLOW_BUILD)/9_clock.odb flow/extract.tcl
-$(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/9_clock.odb $(FLOW_BUILD)/9_clock.spef flow/eco.tcl flow/fill_rows.tcl flow/corners.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/9_clock.odb $(FLOW_BUILD)/9_clock.spef flow/eco.tcl flow/clock_nets.tcl flow/fill_rows.tcl flow/corners.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/9_eco.odb flow/final.tcl flow/libraries.tcl
 $(FLOW_BUILD)/6_final_spef.stamp: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
 $(FLOW_BUILD)/6_final_gds.stamp: $(FLOW_BUILD)/6_final.odb flow/config.mk

@@ -51,5 +51,9 @@ set report [open $reports/grt.txt w]
 slack_table $report
 cell_summary $report
 close $report
+source [file dirname [info script]]/clock_nets.tcl
+set report [open $reports/grt_clock_nets.txt w]
+clock_net_table $report "after global route and its repair, global-route estimates"
+close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $reports/grt_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/grt_hold.txt
