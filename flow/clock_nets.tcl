@@ -69,6 +69,7 @@ proc pin_location {iterm} {
 
 # farthest load pin of a net from its driver pin, in um
 proc clock_net_reach {net} {
+  set driver_x ""
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -78,6 +79,9 @@ proc clock_net_reach {net} {
     }
   }
   set reach 0
+  if {$driver_x eq ""} {
+    return 0
+  }
   foreach load $loads {
     lassign $load x y
     set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]

@@ -212,7 +212,7 @@ foreach inst $held {
 # tree. A tree net can stay slow with no far load once copies below it load
 # it, so a slow net's BUFx12 driver also becomes a BUFx16f. A bound of 65 ps
 # split so many nets that their copies loaded the dac root, and the dac skew
-# rose from 41.2 to 69.1 ps at this stage.
+# rose from 41.2 to 69.1 ps at this stage (runs c6 and c7).
 source [file dirname [info script]]/clock_nets.tcl
 set_propagated_clock [all_clocks]
 for {set round 1} {$round <= 3} {incr round} {
@@ -278,6 +278,19 @@ foreach port {dac_clk adc_clk scan_clk} {
       }
     }
     set trunk $next
+  }
+}
+
+# Tree nets that span over 90 um take the same rule, since their wire sets
+# their slew and placement estimates read it low. The 126 um adc net
+# clknet_2_0_0_clk_adc read 71.1 ps here and 90.7 ps at extraction (run c6).
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  if {[clock_net_reach $net] > 90.0} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    puts [format "%s: clock_trunk rule, %.1f um" [$net getName] [clock_net_reach $net]]
   }
 }
 

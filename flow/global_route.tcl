@@ -57,3 +57,7 @@ clock_net_table $report "after global route and its repair, global-route estimat
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $reports/grt_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/grt_hold.txt
+# hold from the adc and APB inputs, against each clock that captures them
+set inputs [get_ports {adc_data* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+report_checks -path_delay min -from $inputs -group_path_count 2 -format full_clock_expanded -corner fast \
+  > $reports/grt_hold_inputs.txt
