@@ -67,7 +67,8 @@ read_spef $spef
 
 # path report parsing
 # A path is split at "data arrival time" into its launch and capture parts. Every line must be a pin or a known
-# label, so a report that changes its layout stops the script instead of giving wrong sums.
+# label, so a report that changes its layout stops the script instead of giving wrong sums. A port's external
+# delay carries the edge of its transition, as pins do.
 set launch_labels {{clock * (rise edge)} {clock * (fall edge)} {clock source latency} {clock network delay (*)}
   {input external delay} {time given to startpoint}}
 set capture_labels {{clock * (rise edge)} {clock * (fall edge)} {clock source latency} {clock network delay (*)}
@@ -134,7 +135,7 @@ proc parse_path {text side} {
           dict set path launch_sum [expr {[dict get $path launch_sum] + $delay}]
           dict set path endpoint $pin
           dict lappend path points [list $pin $cell $delay [llength $fields]]
-        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\S.*)$} $line -> delay time label]
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:[\^v] )?(\S.*)$} $line -> delay time label]
                   && [known_label $label $::launch_labels]} {
           if {[dict exists $path points]} {
             error "launch clock line inside the data path: $line"
@@ -151,7 +152,7 @@ proc parse_path {text side} {
         if {[regexp {^\s*(-?[0-9.]+)\s+data required time$} $line -> time]} {
           dict set path required $time
           set part summary
-        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\S.*)$} $line -> delay time label]
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:[\^v] )?(\S.*)$} $line -> delay time label]
                   && [known_label $label $::capture_labels]} {
           if {[string match {clock source latency} $label] || [string match {clock network delay*} $label]} {
             dict set path capture_clock [expr {[dict get $path capture_clock] + $delay}]
