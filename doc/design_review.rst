@@ -176,3 +176,52 @@ and ``tests/occ``, ``tests/fourstate`` and ``tests/scan`` passed with each of th
 an insertion of at most 293.3 ps for ``dac_clk`` and 330.8 ps for ``adc_clk`` (in shift, against the 350 ps target), and 52.9% utilization.
 T3 is covered by no test.
 
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as a block owner's hand-off, from its records, reports and views. Each finding below was fixed in release 1.1,
+and run r9 (release 1.1) shows the fix: the ECO stage found no clock net to mend, shift hold from ``adc_data`` read +15.2 ps at FF after global route,
+no Liberty port read more than 0.5 ps optimistic, and the floorplan check counted 957 spares in 29 groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The tree stage left slow nets in the ``adc_clk`` tree, and the ECO stage mended them after routing: in run r7 its clock pass split three tree nets
+       that read 100.1 to 199.5 ps at a buffer's input and three leaves over 55 ps, and detail-routed the whole block to do it.
+       The pass timed its edits on an extraction that no longer fitted them, and an APB tree net read 95.5 ps after it.
+     - medium
+     - The tree stage bounds every net of the built tree on placement estimates (specification, Clock trees), by copies of the driver for far loads
+       and a larger buffer for a slow tree net. The clock-net slew is reported after the tree stage, after global route and on the final extraction.
+     - ECO stage and clock-net reports of run r9; ``make clock-nets``, ``make clock-check``
+   * - H2
+     - The shift-mode budgets of the functional inputs were added in the ECO stage, so placement, the tree stage and global-route repair never saw
+       shift hold from ``adc_data``, which missed by 10.2 ps at FF after routing (runs r3 and r4).
+     - medium
+     - The flow's constraints give the functional ports their budgets against ``scan_clk`` as the shift and capture constraints do,
+       and the ECO stage reads only the committed constraints.
+     - global-route report of run r9 (hold from the inputs per capturing clock)
+   * - H3
+     - The Liberty models gave output hold the late clock-to-output delay, up to 22.3 ps (SS) and 13.7 ps (FF) later than flat timing,
+       and the integration notes asked the chip top to subtract it.
+     - medium
+     - A late and an early model per corner, for ``read_liberty -max`` and ``-min``, with clock-to-output tables timed flat at 13 loads.
+       The check allows no port to read more than 0.5 ps optimistic in setup or hold.
+     - ``make handoff-timing-check`` and its bad inputs
+   * - H4
+     - The block had no spare cells, so a fix after tape-out would have needed new base layers.
+     - low
+     - 957 spare cells in 29 groups (specification, Spare cells), counted and spaced by the floorplan check.
+     - ``make flow-check``, ``make flow-check-cases``
+   * - H5
+     - The release record gave the worst slack of each mode but not the paths behind it, nor what limits it.
+     - low
+     - ``make worst-paths`` lists the three worst setup and hold paths of each mode at SS and FF, with what dominates each, and the README says what limits the worst setup slack.
+     - ``make worst-paths-cases``

@@ -5,7 +5,7 @@ Varazze-AWG integration notes
 the outline fixed at RTL freeze. The ``dac_clk`` PLL belongs to the chip top and is placed in the keep-out in the block's south-east corner,
 where it drives the ``dac_clk`` pin on the keep-out's west face.
 The ports and their behaviour are defined in the interface manual, the physical plan and the targets in the specification,
-and the scan procedure in the test protocol. Figures below are from run r7 unless another run is named.
+and the scan procedure in the test protocol. Figures below are from run r9 (release 1.1) unless another run is named.
 
 Hand-off views
 --------------
@@ -68,7 +68,7 @@ The reset ports' arcs come from the SDC's assertion bounds, which are the requir
 
 ``make handoff-timing-check`` times each pair in a wrapper against the flat netlist and SPEF at every port, with the func SDC less its derates,
 internal objects and driving cells, and 10 fF on each output. No port may read more than 0.5 ps optimistic, in setup with the late file or in hold with the early one.
-On release 1.0's database (run r7) the largest differences were these. Each entry gives the largest optimism and then the largest
+On run r9's database the largest differences were these. Each entry gives the largest optimism and then the largest
 pessimism of the model against flat timing in that group of ports, in ps.
 
 .. list-table::
@@ -88,13 +88,13 @@ pessimism of the model against flat timing in that group of ports, in ps.
      - 0.221, 0.107
    * - APB outputs
      - 34
-     - 0.000, 0.028
-     - 0.014, 0.000
-     - 0.000, 0.005
-     - 0.003, 0.002
+     - 0.010, 0.021
+     - 0.009, 0.000
+     - 0.000, 0.004
+     - 0.006, 0.001
    * - loopback inputs (``adc_data``)
      - 12
-     - 0.000, 0.001
+     - 0.000, 0.000
      - 0.000, 0.000
      - 0.000, 0.000
      - 0.000, 0.000
@@ -112,7 +112,7 @@ pessimism of the model against flat timing in that group of ports, in ps.
      -
 
 The differences at the outputs come from the linear interpolation between the 13 timed loads, which at 10 fF lay within 0.23 ps of a
-separate flat timing at that load on run r7. Other loads were not compared. The input checks are scalars taken from the same timing graph.
+separate flat timing at that load on release 1.0's database (run r7). Other loads were not compared. The input checks are scalars taken from the same timing graph.
 The clock, reset and two unread address ports and the scan inputs, which are constant in func, are not compared.
 How each view was checked is listed in the README (Hand-off views).
 
@@ -183,11 +183,11 @@ Clocks
    * - ``dac_clk``
      - the PLL, through the keep-out's west face
      - 1.0 ns
-     - 293.3 ps (271.9 ps in shift, from ``scan_clk``)
+     - 294.6 ps (273.2 ps in shift, from ``scan_clk``)
    * - ``adc_clk``
      - the loopback ADC, which launches ``adc_data`` on it; no relation to ``dac_clk`` is assumed
      - 2.0 ns
-     - 291.0 ps (330.8 ps in shift, from ``scan_clk``)
+     - 296.5 ps (336.6 ps in shift, from ``scan_clk``)
    * - ``apb_clk``
      - the system fabric, asynchronous to both other clocks
      - 10 ns
@@ -248,7 +248,7 @@ The minimum input and output delays are 0 in every mode.
      - as in func
 
 In shift the functional ports carry shift data that nothing outside samples, and they keep their functional budgets against ``scan_clk``.
-The DAC and marker outputs leave one balanced group of 50 port registers, which sign-off measured within 22.6 ps of each other.
+The DAC and marker outputs leave one balanced group of 50 port registers, whose clock arrivals lie within 13.6 ps of each other (``make clock-check``).
 
 Resets
 ------
@@ -337,12 +337,62 @@ to the power that the memories' own Liberty gives, so they count 28.2 mW. The st
 
 Timing figures of paths through the memories, the memories' power and the drop at them are therefore estimates.
 
+Spare cells
+-----------
+
+The block holds 957 spare cells in 29 groups for changes in the metal layers only (specification, Spare cells). Every group holds the same set, all LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Where
+   * - ``INVx1``
+     - 174
+     - 6 in every group
+   * - ``NAND2x1``, ``NOR2x1``
+     - 145 each
+     - 5 in every group
+   * - ``XOR2x2``, ``AO22x1``
+     - 87 each
+     - 3 in every group
+   * - ``AOI21x1``, ``OAI21x1``, ``BUFx2``
+     - 58 each
+     - 2 in every group
+   * - ``SDFHx1``
+     - 116
+     - 4 in every group
+   * - ``TIELOx1``
+     - 29
+     - 1 in every group, tying the group's inputs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Where
+   * - ``spare_c<column>r<row>_*`` (26)
+     - a grid of 8 by 5 cells of 30.08 by 29.92 um over the core, at the centre of each cell that is clear of the macros and the keep-out
+   * - ``spare_dac_out_*``
+     - the centre of the DAC output registers, at the south edge between the bands
+   * - ``spare_apb_regs_*``
+     - the centre of the APB bridge's registers, east of ``u_plan_ram``
+   * - ``spare_corr_rx_*``
+     - the centre of the correction receiver, in the centre column
+
+Every spare input is tied low to its group's ``TIELOx1``, the flip-flops' clock, scan enable and scan input included, and every output is open.
+The spares appear as ``spare_*`` instances in the netlists, the DEF and the GDS. Their flip-flops have no clock and are on no scan chain,
+so the chain file and the test protocol leave them out, and a chip-level tool that lists unclocked registers or open outputs will show them.
+No spare reaches a port, so the Liberty models and the SDCs do not change. The gates and tie cells are dont_touch,
+and a change that uses a spare must clear its dont_touch first.
+
 Not signed off
 --------------
 
 Sign-off judges the block as one flat layout. These items are outside what it judged, or missed:
 
-* Hold inside the block is met by +5.3 ps at FF (func, shift and capture), judged on the block alone. Flat timing of a chip with the block
+* Hold inside the block is met by +6.8 ps at FF in shift and +10.2 ps in func and capture, judged on the block alone. Flat timing of a chip with the block
   inside it can read internal hold a few picoseconds worse (the chip's extraction around the block and its clock arrivals), so the chip top
   should time hold flat, with the block's internal paths included, rather than rely on this margin.
 * The SRAMs have no layout, so DRC and LVS inside the six macro areas are the chip top's (Hand-off views).

@@ -508,10 +508,132 @@ so in shift ``scan_clk`` had to come about 200 um from its pin to the controller
 and shift insertion came to 431 ps against 350 (run c1).
 At the branch point both trunks feed the same tree: ``adc_clk`` comes about 100 um from its pin and ``scan_clk`` about 120 um from its pin,
 each with two buffers on the ``dac_clk`` trunk's non-default rule.
-On the final layout the ``adc_clk`` insertion is 291.0 ps in func and 330.8 ps in shift (run r7), after the ECO stage split three slow nets of the tree (run r6).
+On the final layout the ``adc_clk`` insertion is 296.5 ps in func and 336.6 ps in shift (run r9).
+
+The tree builder leaves some leaves wider than its clustering diameter, and where a domain's sinks spread far, as the ``adc_clk`` sinks do from the capture memories
+to the estimator, it leaves tree nets of about 100 um with up to 13 leaf buffers on one BUFx12. The tree stage therefore bounds every net of the built tree,
+on placement estimates at the slow corner, before it legalizes the tree and repairs timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bound
+     - Action
+   * - leaf (drives registers or an SRAM)
+     - 45 ps at the slowest sink, or a sink more than 45 um from the driver
+     - the loads more than 30 um away, on each side, move to a copy of the driver at their centre
+   * - tree net (drives buffers)
+     - 75 ps at the slowest buffer input
+     - as for a leaf, and a BUFx12 driver becomes a BUFx16f
+   * - tree net longer than 90 um
+     - none
+     - double width and spacing on M5 to M7, the trunk's rule
+
+A copy is fed from the driver's own input net, so no sink gets an extra level. The bounds come from the routed trees of run r7, where extraction read leaves
+up to 1.6 times and tree nets up to 1.2 times the placement estimates, and the leaves over 55 ps had their farthest sink 51 to 62 um away.
+They keep every clock net under 55 ps at a leaf and 90 ps in the tree after routing, which the ECO stage checks.
+A long net's wire sets its slew, and extraction read the 126 um ``adc_clk`` net at 1.28 times its estimate (run c6), hence the wider rule on long nets.
+A tree bound of 65 ps split so many nets that the copies loaded the ``dac_clk`` root, and the ``dac_clk`` skew rose from 41.2 to 69.1 ps at the tree stage (run c7).
 The registers inside each controller hang on the end of its trunk, so they get a clock buffer of their own among them,
 which keeps their clock slew within 60 ps at the typical corner.
 Memory clock pins are balanced with the registers that talk to them.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a fix found after tape-out can be made in the metal layers alone.
+``flow/spares.tcl`` makes them in the placement stage, after global placement and before legalization, in groups that all hold the same set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - In all
+     - Meant for
+   * - ``INVx1``
+     - 6
+     - 174
+     - a polarity, the select of a multiplexer, AND and OR from NAND and NOR, a constant 1
+   * - ``NAND2x1``
+     - 5
+     - 145
+     - a term added to or removed from an enable, a valid or a write strobe
+   * - ``NOR2x1``
+     - 5
+     - 145
+     - the same for active-low terms, and a clear or hold condition
+   * - ``XOR2x2``
+     - 3
+     - 87
+     - a compare or decode bit, such as a terminal count that is off by one, and a conditional inversion
+   * - ``AOI21x1``
+     - 2
+     - 58
+     - a term added to an existing condition in one stage, such as the set of a state bit
+   * - ``OAI21x1``
+     - 2
+     - 58
+     - the same for the clear of a state bit
+   * - ``AO22x1``
+     - 3
+     - 87
+     - a two-input multiplexer (with an inverter on the select), for a field taken from the wrong source or a bypass
+   * - ``BUFx2``
+     - 2
+     - 58
+     - a rewired net that has become long, and a hold delay
+   * - ``SDFHx1``
+     - 4
+     - 116
+     - a missing pipeline stage, a register bit, or a two-stage synchronizer on a crossing
+   * - ``TIELOx1``
+     - 1
+     - 29
+     - the group's inputs
+
+The set holds 957 cells (about 1% of the block's 103,617 cells in run r9) and 119.7 um2.
+The fixes that a block of this kind usually needs after tape-out are small changes to control logic:
+a qualifier missing from an enable or a handshake, a compare that is off by one, a field taken from the wrong source, a wrong polarity,
+or a register or synchronizer stage missing at a crossing. NAND, NOR and inverters can build any of them.
+The AOI, OAI, XOR and AO22 cells build the common ones in fewer cells and levels, which matters at 1 GHz,
+and four flip-flops in a group give a two-stage synchronizer or a short pipeline step. A change to a wide datapath cannot be made from spares.
+
+The logic spares are LVT, because a fix wired through a spare has a longer wire than the cell that synthesis would have placed,
+and SLVT would add to the share that the targets limit. The flip-flops are the scan flip-flop of every functional register,
+so that one added by a fix can be stitched into a chain of its domain like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Place
+   * - 26 grid groups, ``spare_c<column>r<row>_*``
+     - the core is divided into 8 by 5 equal cells (30.08 by 29.92 um), and a group stands at the centre of every cell whose centre lies
+       at least 3 um outside the macros' 2 um halos and the keep-out. The centres of the other 14 cells lie on or beside a macro or in the keep-out.
+   * - ``spare_dac_out_*``
+     - the centre of the 50 DAC output registers, at the south edge where band 0 meets band 1
+   * - ``spare_apb_regs_*``
+     - the centre of the APB bridge's registers (``u_apb``), east of ``u_plan_ram``
+   * - ``spare_corr_rx_*``
+     - the centre of the correction receiver (``u_dac.u_corr_rx``) in the centre column
+
+Every input is tied to the group's ``TIELOx1``, the flip-flops' clock, scan enable and scan input too, and every output is left unconnected.
+One tie cell drives the 68 inputs of its group within a few microns. Neither the Liberty views nor the constraints set a fanout or capacitance limit on it.
+
+The gates and the tie cells are dont_touch, so that repair and buffering in later stages leave them as they are.
+Because ``global_connect`` skips dont_touch cells (ODB-0383), their supply pins are connected when they are made.
+The flip-flops are not dont_touch, because the tree builder stops with ODB-0370 when it has to reconnect the clock pin of a dont_touch flip-flop.
+Their clock pins are tied low, not on a clock net, so the tree builder does not take them as sinks.
+They are on no scan chain, and the floorplan check, the scan shift simulation and the hand-off scan checks leave out flip-flops named ``spare_*``.
+An ECO that uses a spare clears its dont_touch first, since OpenDB refuses to reconnect or destroy a dont_touch cell.
+
+The spares add 0.36 points of utilization. The routed design of run r9 stands at 53.2% (12,706 um2 of cells and 5,155 um2 of macros over 33,551 um2),
+within half a point of 53%, and every spare kept its inputs tied and its outputs open through repair, the tree stage, routing and the ECO stage.
+The floorplan check counts the groups and the cells in each. It holds every grid group within 3 um of its site,
+neighbouring grid groups within the pitch plus 3 um, and each of the other three groups within 10 um of the centre of its registers,
+and it checks the tie and dont_touch rules. On a database from global placement, which has no spares yet, it reports them as not checked.
 
 Size
 ----

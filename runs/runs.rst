@@ -198,3 +198,30 @@ over every mode and corner.
      - clean (80 of 400 windows)
      - 12,483
      - release 1.0: SIGNOFF PASS, own checks all pass (`adc_clk` insertion 330.8 ps in shift), hand-off views checked (`r7-release.rst`)
+   * - c4 to c8
+     - the tree stage on release 1.0's placed database; c6 and c8 routed to extraction
+     - +28.8 (c6, tree stage)
+     - 0
+     - +12.6 (c6, tree stage, FF)
+     - 0
+     - not run
+     - 
+     - the tree stage bounds leaves at 45 ps or 45 um and tree nets at 75 ps, long tree nets take the wide rule; no clock net for the ECO stage in c8 (`c4-tree-stage-bounds.rst`)
+   * - r8
+     - ``make signoff THREADS=8`` in the working build at ``b2b6dda`` (spares, tree-stage bounds without the wide rule), stopped in the own checks
+     - +18.0 (sign-off, all modes)
+     - 0
+     - +9.2 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,593
+     - SIGNOFF PASS; the ECO stage found nothing to mend; its own checks were stopped when their sub-make began to rebuild the flow for ``a23c316`` (`r9-release.rst`)
+   * - r9
+     - ``make signoff THREADS=6`` in a clean checkout of ``a23c316``, from the RTL
+     - +18.4 (sign-off, all modes)
+     - 0
+     - +6.8 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,592
+     - release 1.1: SIGNOFF PASS, with ``--release`` too; no clock edit in the ECO stage; own and hand-off checks pass; the worst-path report stopped on an input-port path and was fixed after (`r9-release.rst`)

@@ -1,0 +1,107 @@
+Varazze-AWG release 1.1
+=======================
+
+Release 1.1 is ``varazze_awg`` at commit ``a23c316``: the RTL of release 1.0 (the freeze at ``3f0f516`` with the shift-enable hold-off of ``843ba63``),
+laid out on the same outline (242.784 x 151.740 um) by a changed flow, and signed off as run r9. Run r9 is ``make signoff THREADS=6``
+run once in a clean checkout of this commit with an empty build folder: every stage from the RTL to GDS, the sign-off command in full,
+the project's own checks, the worst paths of each mode and the hand-off views with their checks, in 3 h 37 min (13,045 s).
+Its sign-off run and ``signoff run signoff/varazze_awg.toml --release`` on that build each printed
+``SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the own checks and the hand-off checks all passed.
+The run ended ``make signoff: some part FAILED``, because the worst-path report stopped on a path that starts at an input port.
+The report's parser was fixed in commit ``95fccae`` and run again on the same database (run record r9).
+Release 1.0 (commit ``fb65ba1``, run r7) stays as it was released (release notes 1.0).
+
+Changes since release 1.0
+-------------------------
+
+Each change answers a finding of the review of release 1.0 (design review, Review of release 1.0). None changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - The tree stage bounds every clock net of the built tree: a leaf at 45 ps or 45 um to its farthest sink, a tree net at 75 ps, both on placement
+       estimates at the slow corner, by copies of the driver for far loads and a BUFx16f for a slow tree net's BUFx12. Tree nets longer than 90 um
+       take the trunk's double-width rule (specification, Clock trees).
+     - In release 1.0 the ECO stage split three ``adc_clk`` tree nets of 100.1 to 199.5 ps and three leaves over 55 ps after routing,
+       and detail-routed the whole block to do it, on timing that no longer fitted the edited nets.
+   * - The flow's constraints give the functional ports their budgets against ``scan_clk``, as the shift and capture constraints do,
+       and the ECO stage reads only the committed constraints.
+     - Placement, the tree stage and global-route repair never saw shift hold from ``adc_data``, which missed by 10.2 ps at FF after routing (runs r3 and r4).
+   * - Each Liberty corner has a late and an early model, for ``read_liberty -max`` and ``-min``. Clock-to-output tables are timed flat at 13 loads,
+       and the check allows no port to read more than 0.5 ps optimistic.
+     - Release 1.0's models gave output hold the late clock-to-output delay, up to 22.3 ps optimistic, and asked the chip top to subtract it.
+   * - 957 spare cells in 29 groups, made after global placement (specification and integration notes, Spare cells).
+     - A fix after tape-out would otherwise need new base layers.
+   * - ``make worst-paths`` lists the three worst setup and hold paths of each mode at SS and FF, and ``make clock-nets`` the slew of every clock net.
+     - The release record now shows what limits the slack and the clock trees.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run r7)
+     - Release 1.1 (run r9)
+   * - outline, utilization
+     - 242.784 x 151.740 um, 52.9%
+     - 242.784 x 151.740 um, 53.2% with the spares
+   * - cells placed and routed, SLVT share
+     - 102,842, 14.8%
+     - 103,617 (957 spares), 14.7%
+   * - setup and hold, worst over func, shift and capture at SS, TT and FF
+     - +15.5 ps and +5.3 ps
+     - +18.4 ps and +6.8 ps
+   * - clock insertion, controller included, slow corner
+     - ``dac_clk`` 293.3 ps; ``adc_clk`` 291.0 ps in func, 330.8 ps in shift
+     - ``dac_clk`` 294.6 ps; ``adc_clk`` 296.5 ps in func, 336.6 ps in shift (target 350 ps)
+   * - clock skew per fast domain
+     - at most 39.8 ps
+     - 38.9 ps (``dac_clk``) and 46.9 ps (``adc_clk``) (target 80 ps)
+   * - clock edits in the ECO stage
+     - 9 cells, 19 nets routed again
+     - none
+   * - clock slew at the registers, TT
+     - 38.0 ps
+     - 41.0 ps (limit 60 ps)
+   * - static IR drop with the required bump array
+     - 2.29% ``VDD``, 2.42% ``VSS``
+     - 2.29% ``VDD``, 2.42% ``VSS`` (limit 3%)
+   * - power at the workload, TT
+     - 48.8 mW
+     - 48.8 mW
+   * - Liberty models, largest optimism against flat timing
+     - 22.3 ps (output hold, SS)
+     - 0.232 ps (output hold, SS)
+   * - throughput, tracking latency, verification
+     - unchanged: one sample per band per ``dac_clk`` cycle, 57.25 ns, 22 of 22 gate-level runs, 29 of 30 mutants
+     - the same
+
+Three figures moved the wrong way. The ``adc_clk`` insertion in shift rose by 5.8 ps and its skew by 8.1 ps, and the clock slew at the registers by 3.0 ps,
+because the tree stage bounds the nets on placement estimates, which read long nets low, where release 1.0's ECO stage split the slowest ones on their extraction.
+
+Known weaknesses
+----------------
+
+* ``make signoff`` of ``a23c316`` (run r9) ended with one failed part: the worst-path report stopped on a shift hold path that starts at an input port.
+  The parser was fixed in ``95fccae`` and the report was run again on run r9's database; that commit has not had a clean ``make signoff``.
+* The longest ``adc_clk`` tree net reads 87.7 ps on the final extraction, against the ECO stage's 90 ps, so a change that moves the trees can bring
+  a clock edit back into the ECO stage.
+* Hold inside the block is +6.8 ps at FF (shift). The chip top should include the block's internal paths in its hold timing (integration notes, Not signed off).
+* The SRAMs have no layout, a typical-only timing view and no workload power model, so DRC and LVS inside them are the chip top's, and the figures
+  that rest on them are estimates.
+* A joint rise of ``scan_mode`` and ``scan_en`` relies on a tester rule for the APB domain (design review T3), which no test covers.
+* The Liberty models carry no OCV derate, and no TT, shift or capture model is delivered.
+* The README lists every weakness found, including the mutants that survive with their arguments.
+
+Rebuilding
+----------
+
+The repository holds no netlist, database, GDS or SPEF. ``make signoff`` builds every stage from the RTL to GDS, runs the sign-off command,
+the project's own checks, the worst paths and the hand-off views with their checks. Each stage reruns only when the content of its inputs changes,
+and the flow repeats exactly at a fixed thread count. Release 1.1's run r9 took 3 h 37 min (13,045 s) on this machine at six threads, beside other runs.
+A wall time holds for one machine: a clean ``make signoff`` of release 1.0 took 2 h 21 min here (run r7) and 3 h 35 min on another machine of the same kind,
+with the same figures. Release 1.0 is rebuilt the same way from a clean checkout of ``fb65ba1``.
