@@ -17,11 +17,14 @@ plan and sequence memories in the centre column, estimator and capture memories 
 **Release 1.1** is commit `a23c316`. On it:
 - `make signoff THREADS=6`, run once as one command in a clean checkout with an empty build folder (run r9), built every stage from the RTL
   to GDS, ran the sign-off command in full, the project's own checks, the worst paths of each mode and the hand-off views with their checks,
-  and ended after 3 h 37 min (13,045 s) with `make signoff: some part FAILED`: every part passed but the worst-path report (see Open). Its sign-off run printed `SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+  and ended after 3 h 37 min (13,045 s) with `make signoff: some part FAILED`: every part passed but the worst-path report (see Open).
+  Its sign-off run printed `SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 - `signoff run signoff/varazze_awg.toml --release` on that build printed
 
       SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+- `runs/signoff.csv` was renewed by `signoff run --record` on that build, because cells, cell area and wire grew with the spares
+  and setup and hold moved (run r5's figures were in it before).
 - CI (`bash .ci/run`) on a clean clone of `a23c316` with an empty HOME: 7 passed, 0 failed, in 20 minutes (`THREADS=4`).
   A first attempt, from a clone in another folder and on a loaded machine, failed its function step once, when the sign-off command could not
   start one mutant bench (`Text file busy`); the attempt above passed.
