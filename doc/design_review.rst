@@ -181,8 +181,9 @@ Review of release 1.0
 ---------------------
 
 Release 1.0 was read as a block owner's hand-off, from its records, reports and views. Each finding below was fixed in release 1.1,
-and run r9 (release 1.1) shows the fix: the ECO stage found no clock net to mend, shift hold from ``adc_data`` read +15.2 ps at FF after global route,
-no Liberty port read more than 0.5 ps optimistic, and the floorplan check counted 957 spares in 29 groups.
+and runs r9 and r10 (release 1.1; run r10 repeated run r9's layout and figures) show the fix: the ECO stage found no clock net to mend,
+shift hold from ``adc_data`` read +15.2 ps at FF after global route, no Liberty port read more than 0.5 ps optimistic, and the floorplan check
+counted 957 spares in 29 groups. Run r9's worst-path report stopped on an input-port path; in run r10, with the parser fixed, it passed.
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +201,14 @@ no Liberty port read more than 0.5 ps optimistic, and the floorplan check counte
      - medium
      - The tree stage bounds every net of the built tree on placement estimates (specification, Clock trees), by copies of the driver for far loads
        and a larger buffer for a slow tree net. The clock-net slew is reported after the tree stage, after global route and on the final extraction.
-     - ECO stage and clock-net reports of run r9; ``make clock-nets``, ``make clock-check``
+     - ECO stage and clock-net reports of runs r9 and r10; ``make clock-nets``, ``make clock-check``
    * - H2
      - The shift-mode budgets of the functional inputs were added in the ECO stage, so placement, the tree stage and global-route repair never saw
        shift hold from ``adc_data``, which missed by 10.2 ps at FF after routing (runs r3 and r4).
      - medium
      - The flow's constraints give the functional ports their budgets against ``scan_clk`` as the shift and capture constraints do,
        and the ECO stage reads only the committed constraints.
-     - global-route report of run r9 (hold from the inputs per capturing clock)
+     - global-route report of runs r9 and r10 (hold from the inputs per capturing clock)
    * - H3
      - The Liberty models gave output hold the late clock-to-output delay, up to 22.3 ps (SS) and 13.7 ps (FF) later than flat timing,
        and the integration notes asked the chip top to subtract it.

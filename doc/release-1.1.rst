@@ -1,14 +1,15 @@
 Varazze-AWG release 1.1
 =======================
 
-Release 1.1 is ``varazze_awg`` at commit ``a23c316``: the RTL of release 1.0 (the freeze at ``3f0f516`` with the shift-enable hold-off of ``843ba63``),
-laid out on the same outline (242.784 x 151.740 um) by a changed flow, and signed off as run r9. Run r9 is ``make signoff THREADS=6``
-run once in a clean checkout of this commit with an empty build folder: every stage from the RTL to GDS, the sign-off command in full,
-the project's own checks, the worst paths of each mode and the hand-off views with their checks, in 3 h 37 min (13,045 s).
+Release 1.1 is ``varazze_awg`` at commit ``4d89f06``: the RTL of release 1.0 (the freeze at ``3f0f516`` with the shift-enable hold-off of ``843ba63``),
+laid out on the same outline (242.784 x 151.740 um) by a changed flow, and signed off as run r10. Run r10 is ``make signoff THREADS=12 FLOW_THREADS=6``
+run once in a clean checkout of this commit with an empty build folder: every stage from the RTL to GDS at six threads, the sign-off command in full,
+the project's own checks, the worst paths of each mode and the hand-off views with their checks, in 3 h 2 min (10,915 s), ending ``make signoff: every part passed``.
 Its sign-off run and ``signoff run signoff/varazze_awg.toml --release`` on that build each printed
-``SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the own checks and the hand-off checks all passed.
-The run ended ``make signoff: some part FAILED``, because the worst-path report stopped on a path that starts at an input port.
-The report's parser was fixed in commit ``95fccae`` and run again on the same database (run record r9).
+``SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+The flow of release 1.1 was first run clean on commit ``a23c316`` (run r9, ``make signoff THREADS=6``), whose run ended ``make signoff: some part FAILED``
+because the worst-path report stopped on a path that starts at an input port. ``4d89f06`` is ``a23c316`` with that parser fixed (``95fccae``)
+and with documents; run r10 repeated run r9's layout and every figure exactly, so the figures below are those of both runs.
 Release 1.0 (commit ``fb65ba1``, run r7) stays as it was released (release notes 1.0).
 
 Changes since release 1.0
@@ -45,7 +46,7 @@ Figures
 
    * - Figure
      - Release 1.0 (run r7)
-     - Release 1.1 (run r9)
+     - Release 1.1 (runs r9 and r10)
    * - outline, utilization
      - 242.784 x 151.740 um, 52.9%
      - 242.784 x 151.740 um, 53.2% with the spares
@@ -86,8 +87,6 @@ because the tree stage bounds the nets on placement estimates, which read long n
 Known weaknesses
 ----------------
 
-* ``make signoff`` of ``a23c316`` (run r9) ended with one failed part: the worst-path report stopped on a shift hold path that starts at an input port.
-  The parser was fixed in ``95fccae`` and the report was run again on run r9's database; that commit has not had a clean ``make signoff``.
 * The longest ``adc_clk`` tree net reads 87.7 ps on the final extraction, against the ECO stage's 90 ps, so a change that moves the trees can bring
   a clock edit back into the ECO stage.
 * Hold inside the block is +6.8 ps at FF (shift). The chip top should include the block's internal paths in its hold timing (integration notes, Not signed off).
@@ -102,6 +101,8 @@ Rebuilding
 
 The repository holds no netlist, database, GDS or SPEF. ``make signoff`` builds every stage from the RTL to GDS, runs the sign-off command,
 the project's own checks, the worst paths and the hand-off views with their checks. Each stage reruns only when the content of its inputs changes,
-and the flow repeats exactly at a fixed thread count. Release 1.1's run r9 took 3 h 37 min (13,045 s) on this machine at six threads, beside other runs.
-A wall time holds for one machine: a clean ``make signoff`` of release 1.0 took 2 h 21 min here (run r7) and 3 h 35 min on another machine of the same kind,
-with the same figures. Release 1.0 is rebuilt the same way from a clean checkout of ``fb65ba1``.
+and the flow repeats exactly at a fixed thread count. Release 1.1's run r10 took 3 h 2 min (10,915 s) on its machine, with the flow at six threads and
+the sign-off command at twelve; run r9 took 3 h 37 min (13,045 s) on another machine of the same kind at six threads, beside other runs.
+A wall time holds for one machine: a clean ``make signoff`` of release 1.0 took 2 h 21 min on run r7's machine and 3 h 35 min on another machine of the same kind,
+with the same figures. Release 1.1 is rebuilt from a clean checkout of ``4d89f06`` with ``make signoff THREADS=12 FLOW_THREADS=6``; the flow's thread count
+(six) is what makes the layout repeat. Release 1.0 is rebuilt the same way from a clean checkout of ``fb65ba1``.

@@ -224,4 +224,13 @@ over every mode and corner.
      - 0
      - clean (80 of 400 windows)
      - 12,592
-     - release 1.1: SIGNOFF PASS, with ``--release`` too; no clock edit in the ECO stage; own and hand-off checks pass; the worst-path report stopped on an input-port path and was fixed after (`r9-release.rst`)
+     - first run of release 1.1's flow: SIGNOFF PASS, with ``--release`` too; no clock edit in the ECO stage; own and hand-off checks pass; the worst-path report stopped on an input-port path and was fixed after (`r9-release.rst`)
+   * - r10
+     - ``make signoff THREADS=12 FLOW_THREADS=6`` in a clean checkout of ``4d89f06``, from the RTL
+     - +18.4 (sign-off, all modes)
+     - 0
+     - +6.8 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,592
+     - release 1.1: every part of ``make signoff`` passed; SIGNOFF PASS, with ``--release`` too; layout and figures equal to run r9's (`r10-release.rst`)

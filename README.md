@@ -9,25 +9,31 @@ Control is APB3 on `apb_clk` (100 MHz). The RTL is Verilog; the flow is ORFS syn
 
 ![routed varazze_awg](runs/final_small.png)
 
-The picture is the routed design of run r9 (release 1.1) on the RTL-freeze outline, supply nets and fill hidden (segment memories at the north-west and north,
+The picture is the routed design of run r10 (release 1.1) on the RTL-freeze outline, supply nets and fill hidden (segment memories at the north-west and north,
 plan and sequence memories in the centre column, estimator and capture memories above the PLL keep-out in the south-east corner).
 
 ## Status
 
-**Release 1.1** is commit `a23c316`. On it:
-- `make signoff THREADS=6`, run once as one command in a clean checkout with an empty build folder (run r9), built every stage from the RTL
-  to GDS, ran the sign-off command in full, the project's own checks, the worst paths of each mode and the hand-off views with their checks,
-  and ended after 3 h 37 min (13,045 s) with `make signoff: some part FAILED`: every part passed but the worst-path report (see Open).
+**Release 1.1** is commit `4d89f06`. On it:
+- `make signoff THREADS=12 FLOW_THREADS=6`, run once as one command in a clean checkout with an empty build folder (run r10), built every stage
+  from the RTL to GDS at six threads, ran the sign-off command in full, the project's own checks, the worst paths of each mode and the hand-off
+  views with their checks, and ended after 3 h 2 min (10,915 s) with `make signoff: every part passed`.
   Its sign-off run printed `SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 - `signoff run signoff/varazze_awg.toml --release` on that build printed
 
       SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-- `runs/signoff.csv` was renewed by `signoff run --record` on that build, because cells, cell area and wire grew with the spares
-  and setup and hold moved (run r5's figures were in it before).
-- CI (`bash .ci/run`) on a clean clone of `a23c316` with an empty HOME: 7 passed, 0 failed, in 20 minutes (`THREADS=4`).
-  A first attempt, from a clone in another folder and on a loaded machine, failed its function step once, when the sign-off command could not
-  start one mutant bench (`Text file busy`); the attempt above passed.
+- `runs/signoff.csv` was renewed by `signoff run --record` on the build of run r9 (below), because cells, cell area and wire grew with the spares
+  and setup and hold moved (run r5's figures were in it before). Run r10 gave every recorded figure equal, so it was not renewed again.
+- CI (`bash .ci/run`) on a clean clone of `4d89f06` with an empty HOME: 7 passed, 0 failed, in 17 minutes (`THREADS=4`).
+  Once, on a loaded machine, a CI attempt on an earlier commit failed its function step when the sign-off command could not
+  start one mutant bench (`Text file busy`); the next attempt passed.
+
+Run r9 was the first clean `make signoff` of release 1.1's flow, on commit `a23c316`. Every part passed but the worst-path report, whose parser
+stopped on a shift hold path that starts at an input port; the parser was fixed in `95fccae`. `4d89f06` has the flow, constraints and hand-off
+scripts of `a23c316` with that fix, and run r10 repeated run r9's layout and every figure exactly, since the flow repeats at a fixed thread count.
+The figures below name run r10; they are also run r9's. A clean checkout of `4d89f06` rebuilds release 1.1 with
+`make signoff THREADS=12 FLOW_THREADS=6` (release notes 1.1, Rebuilding).
 
 Release 1.1 keeps the RTL and the outline of release 1.0 and changes the flow, the constraints and the hand-off scripts (release notes 1.1):
 the tree stage builds the clock trees within slew and reach bounds, so the ECO stage has no clock net to mend; the flow's constraints carry
@@ -35,7 +41,7 @@ every mode's port budgets; each Liberty corner has a late and an early model, an
 in 29 groups allow metal-only fixes; and the record lists the worst paths of each mode. Each finding is a row of the design review
 (Review of release 1.0), and the runs that led to the tree-stage bounds are in `runs/c4-tree-stage-bounds.rst`.
 
-Closed in release 1.1, each on run r9:
+Closed in release 1.1, each on run r10:
 - The ECO stage made no clock edit: its clock pass found no clock net to mend. Skew is at most 46.9 ps and insertion at most 336.6 ps per fast domain,
   controller included, in func, shift and capture at SS and FF, on the final extraction. The worst input slew of every clock net is reported after
   the tree stage, after global route and on the final extraction (`make clock-nets`).
@@ -46,8 +52,6 @@ Closed in release 1.1, each on run r9:
 - The worst paths of each mode at SS and FF, with what limits the setup slack (Worst paths and setup margin, below).
 
 Open:
-- `make signoff` of `a23c316` ended with one failed part, the worst-path report, which stopped on a shift hold path that starts at an input port.
-  The parser is fixed in `95fccae` and the report was run again on run r9's database; that commit has not had its own clean `make signoff`.
 - Three figures moved the wrong way against release 1.0, all in the clock trees: the `adc_clk` insertion in shift (330.8 to 336.6 ps), its skew
   (38.8 to 46.9 ps) and the clock slew at the registers (38.0 to 41.0 ps). The tree stage bounds the nets on placement estimates, which read long nets low,
   where release 1.0's ECO stage split the slowest nets on their extraction.
@@ -62,37 +66,38 @@ The outline fixed at the freeze, 242.784 x 151.740 um (36,840 um2), is laid out 
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 sample per band per `dac_clk` cycle (1000 per kcycle) | 1000 samples per kcycle, every sample equal to the model | bench `workload`, sign-off run r9 |
-| Tracking latency | 30 `adc_clk` + 16 `dac_clk` cycles (76 ns) | 57.25 ns (at most 57.25 ns over ten window-grid phases) | bench `estimator`, sign-off run r9 |
-| Setup, all modes, SS, TT and FF | 0 ps | +18.4 ps worst (func and capture, SS) | sign-off run r9 (extracted) |
-| Hold, all modes, SS, TT and FF | 0 ps | +6.8 ps worst (shift, FF) | sign-off run r9 (extracted) |
-| Skew per fast domain, func, shift and capture, SS and FF | 80 ps | at most 38.9 ps (`dac_clk`) and 46.9 ps (`adc_clk`) | `make clock-check` on run r9, extracted |
-| Insertion per fast domain, controller included | 350 ps | `dac_clk` at most 294.6 ps; `adc_clk` 296.5 ps in func and capture, 336.6 ps in shift (SS) | `make clock-check` on run r9, extracted |
-| DAC output register group | balanced | 50 registers within 13.6 ps | `make clock-check` on run r9 |
-| Clock slew at the registers | 60 ps at TT | 41.0 ps | sign-off run r9 |
-| SLVT share | at most 35% of cells | 14.7% (15,277 of 103,617 cells) | `make flow-check` on run r9 |
-| Utilization (cells and macros over core less keep-out) | 53% | 53.2% (12,706 um2 of cells, 5,155 um2 of macros, 33,551 um2) | `make flow-check` on run r9 |
-| Die area | at most 36,850 um2 | 36,840 um2 (242.784 x 151.740 um) | sign-off run r9 |
-| Static IR drop | 3% per rail | 2.29% on `VDD`, 2.42% on `VSS`, both at `u_seq_ram` | sign-off run r9 |
-| DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows; SRAMs as black boxes); 0 router violations | sign-off run r9 |
-| Power | none stated | 48.8 mW at the workload (SRAMs 28.2 mW, an estimate) | sign-off run r9 |
-| Scan chains | 16, one domain each, lengths within 10% per domain | 10 dac (514 flops), 5 adc (474 to 475), 1 apb (637) | `make flow-check` on run r9 |
-| Scan shift | every chain shifts its pattern, also after a capture and after a joint entry | pass: 10 x 514, 4 x 474, 1 x 475 and 1 x 637 flops in three shifts; on both entries no domain clock edge found the shift enable at 1 | `tests/scan` on run r9 |
+| Throughput | 1 sample per band per `dac_clk` cycle (1000 per kcycle) | 1000 samples per kcycle, every sample equal to the model | bench `workload`, sign-off run r10 |
+| Tracking latency | 30 `adc_clk` + 16 `dac_clk` cycles (76 ns) | 57.25 ns (at most 57.25 ns over ten window-grid phases) | bench `estimator`, sign-off run r10 |
+| Setup, all modes, SS, TT and FF | 0 ps | +18.4 ps worst (func and capture, SS) | sign-off run r10 (extracted) |
+| Hold, all modes, SS, TT and FF | 0 ps | +6.8 ps worst (shift, FF) | sign-off run r10 (extracted) |
+| Skew per fast domain, func, shift and capture, SS and FF | 80 ps | at most 38.9 ps (`dac_clk`) and 46.9 ps (`adc_clk`) | `make clock-check` on run r10, extracted |
+| Insertion per fast domain, controller included | 350 ps | `dac_clk` at most 294.6 ps; `adc_clk` 296.5 ps in func and capture, 336.6 ps in shift (SS) | `make clock-check` on run r10, extracted |
+| DAC output register group | balanced | 50 registers within 13.6 ps | `make clock-check` on run r10 |
+| Clock slew at the registers | 60 ps at TT | 41.0 ps | sign-off run r10 |
+| SLVT share | at most 35% of cells | 14.7% (15,277 of 103,617 cells) | `make flow-check` on run r10 |
+| Utilization (cells and macros over core less keep-out) | 53% | 53.2% (12,706 um2 of cells, 5,155 um2 of macros, 33,551 um2) | `make flow-check` on run r10 |
+| Die area | at most 36,850 um2 | 36,840 um2 (242.784 x 151.740 um) | sign-off run r10 |
+| Static IR drop | 3% per rail | 2.29% on `VDD`, 2.42% on `VSS`, both at `u_seq_ram` | sign-off run r10 |
+| DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows; SRAMs as black boxes); 0 router violations | sign-off run r10 |
+| Power | none stated | 48.8 mW at the workload (SRAMs 28.2 mW, an estimate) | sign-off run r10 |
+| Scan chains | 16, one domain each, lengths within 10% per domain | 10 dac (514 flops), 5 adc (474 to 475), 1 apb (637) | `make flow-check` on run r10 |
+| Scan shift | every chain shifts its pattern, also after a capture and after a joint entry | pass: 10 x 514, 4 x 474, 1 x 475 and 1 x 637 flops in three shifts; on both entries no domain clock edge found the shift enable at 1 | `tests/scan` on run r10 |
 | Clock controller pulses | two full-width pulses per capture, no short pulse, no functional edge while shifting | pass, with every fault turned down | `tests/occ` |
 | Four-state reset | no control output unknown after reset | pass | `tests/fourstate` |
-| Gate simulation | every bench run on both netlists | 22 of 22 | sign-off run r9 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off run r9 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | sign-off run r9 |
+| Gate simulation | every bench run on both netlists | 22 of 22 | sign-off run r10 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off run r10 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | sign-off run r10 |
 
 Runs are listed in `runs/runs.rst`, with a record of each in `runs/` (i1 bump array and grid, p6 placement density, e1 ECO recovery,
 r3 the first routed run on the frozen outline, r4 the clock-leaf split, r5 the first signed-off run, r6 the adc tree's slow nets and the ECO
-stage in two passes, r7 release 1.0, c4 to c8 the tree-stage bounds, r9 release 1.1 with run r8 ahead of it). Run r9 is `make signoff THREADS=6`
-in a clean checkout of `a23c316` with an empty build folder.
+stage in two passes, r7 release 1.0, c4 to c8 the tree-stage bounds, r9 the first run of release 1.1's flow with run r8 ahead of it, r10 release 1.1).
+Run r10 is `make signoff THREADS=12 FLOW_THREADS=6` in a clean checkout of `4d89f06` with an empty build folder; run r9 was `make signoff THREADS=6`
+in a clean checkout of `a23c316`.
 
 ## Worst paths and setup margin
 
-`make worst-paths` lists the three worst setup and hold paths of each mode at SS and FF (run r9's are in `runs/r9-release.rst`).
-The worst setup path of run r9, +18.4 ps in func and capture at SS, runs from `u_dac.u_access_rx.addr_q[3]` through the dac register file's
+`make worst-paths` lists the three worst setup and hold paths of each mode at SS and FF (run r9's are in `runs/r9-release.rst`; run r10 gave the same report).
+The worst setup path of run r10, +18.4 ps in func and capture at SS, runs from `u_dac.u_access_rx.addr_q[3]` through the dac register file's
 read multiplexer into `u_dac.u_regs.rdata_q[28]`: 9 levels, 857.5 ps of cell delay, 47.1 ps of wire and 23.7 ps of skew. It read -35.2 ps on the
 extraction before the ECO stage, whose repair mended it with one threshold-voltage swap and a margin of 0 ps, so the repair is what limits it.
 The next paths are release 1.0's worst, band 1's `u_nco.phase_q[9]` into its cosine table (+31.4 ps, 14 levels behind an x1 scan flip-flop
@@ -113,7 +118,7 @@ then gives each check the bad inputs in `tests/cases/handoff_*`, which it must t
 The first line of each view names the script that wrote it and the database with its SHA-256 (the GDS carries that line as its library name).
 The views are built, not committed. What they contain is described in the integration notes (Hand-off views).
 
-| View | File in `build/handoff/` | Written by | Checked by | Result on run r9 |
+| View | File in `build/handoff/` | Written by | Checked by | Result on run r10 |
 |---|---|---|---|---|
 | GDS | `varazze_awg.gds` | the platform's KLayout script on the hand-off DEF, then `handoff/physical_gds.py` | equal in cells, instances and shapes to the GDS that the sign-off run judged (found by its SHA-256 in the run's report); each SRAM an empty cell placed as often as the DEF places it; the run's DRC and LVS passed | pass: equal to the judged GDS; 6 SRAM references without layout; the run's DRC and LVS passed |
 | DEF | `varazze_awg.def` | `handoff/physical_views.tcl` | read back into OpenROAD against the database: die, pins, every instance's master, place and orientation, every net's connections and wire, blockages | pass: 188 pins, 252,144 instances, 103,350 nets equal |
@@ -149,7 +154,7 @@ that the run did not judge. Not checked: chip-level routing with the PLL in the 
   no sign-off mode times that margin and no test covers it. The return to func relies on the tester rule that `scan_mode` falls 40 ns after `scan_en` (T2).
 - The tree stage's bounds (45 ps or 45 um at a leaf, 75 ps in the tree, the wide rule beyond 90 um) were set from run r7's trees and tried on
   runs c4 to c8 (`runs/c4-tree-stage-bounds.rst`). The longest `adc_clk` tree net, `clknet_2_0_0_clk_adc` (126 um), read 87.7 ps on the
-  extraction of run r9 against the ECO stage's 90 ps, because placement estimates read long nets low. A change that moves the trees can bring a net
+  extraction of run r10 against the ECO stage's 90 ps, because placement estimates read long nets low. A change that moves the trees can bring a net
   over the ECO stage's bounds, which it then splits after routing, timed on the extraction from before its edits, with a detailed route of the whole block.
   Its DRT-1231 recovery ran once on a provoked case (run e1); the stop after a repeated net has not run.
 - The `adc_clk` controller stands at the centre of its registers, not at its pin as the plan had it, and each controller's own registers get a clock buffer at global route.
@@ -201,6 +206,8 @@ the clock-controller and four-state simulations, the flow through global placeme
 | `make signoff` | every stage to GDS, the full sign-off run, the project's own checks on the final database (`make own-checks`), the worst paths, then the hand-off views and their checks |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`THREADS` sets the sign-off command's jobs and, unless `FLOW_THREADS` is given, the flow's threads; the flow repeats exactly at a fixed `FLOW_THREADS`,
+and release 1.1's layout is that of `FLOW_THREADS=6` (runs r9 and r10).
 `scripts/ir_estimate.tcl` estimates a rail's static drop with OpenROAD's grid analyser, to rank grid and bump options before routing (run i1); it decides nothing.
 
 ## Documents
