@@ -181,7 +181,7 @@ Review of release 1.0
 ---------------------
 
 Release 1.0 was read as a block owner's hand-off, from its records, reports and views. Each finding below was fixed in release 1.1,
-and runs r9 and r10 (release 1.1; run r10 repeated run r9's layout and figures) show the fix: the ECO stage found no clock net to mend,
+and runs r9 and r10 (release 1.1; run r10 gave run r9's figures) show the fix: the ECO stage found no clock net to mend,
 shift hold from ``adc_data`` read +15.2 ps at FF after global route, no Liberty port read more than 0.5 ps optimistic, and the floorplan check
 counted 957 spares in 29 groups. Run r9's worst-path report stopped on an input-port path; in run r10, with the parser fixed, it passed.
 

@@ -5,7 +5,7 @@ Varazze-AWG integration notes
 the outline fixed at RTL freeze. The ``dac_clk`` PLL belongs to the chip top and is placed in the keep-out in the block's south-east corner,
 where it drives the ``dac_clk`` pin on the keep-out's west face.
 The ports and their behaviour are defined in the interface manual, the physical plan and the targets in the specification,
-and the scan procedure in the test protocol. Figures below are from run r10 (release 1.1), which repeated run r9's layout and figures exactly, unless another run is named.
+and the scan procedure in the test protocol. Figures below are from run r10 (release 1.1), which gave run r9's figures, unless another run is named.
 
 Hand-off views
 --------------

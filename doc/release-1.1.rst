@@ -9,7 +9,8 @@ Its sign-off run and ``signoff run signoff/varazze_awg.toml --release`` on that 
 ``SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 The flow of release 1.1 was first run clean on commit ``a23c316`` (run r9, ``make signoff THREADS=6``), whose run ended ``make signoff: some part FAILED``
 because the worst-path report stopped on a path that starts at an input port. ``4d89f06`` is ``a23c316`` with that parser fixed (``95fccae``)
-and with documents; run r10 repeated run r9's layout and every figure exactly, so the figures below are those of both runs.
+and with documents; run r10 gave run r9's sign-off figures and the stage, own-check, worst-path and hand-off results that run r9's record quotes,
+each equal, so the figures below are those of both runs.
 Release 1.0 (commit ``fb65ba1``, run r7) stays as it was released (release notes 1.0).
 
 Changes since release 1.0

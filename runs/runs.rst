@@ -233,4 +233,4 @@ over every mode and corner.
      - 0
      - clean (80 of 400 windows)
      - 12,592
-     - release 1.1: every part of ``make signoff`` passed; SIGNOFF PASS, with ``--release`` too; layout and figures equal to run r9's (`r10-release.rst`)
+     - release 1.1: every part of ``make signoff`` passed; SIGNOFF PASS, with ``--release`` too; figures equal to run r9's (`r10-release.rst`)

@@ -31,7 +31,8 @@ plan and sequence memories in the centre column, estimator and capture memories 
 
 Run r9 was the first clean `make signoff` of release 1.1's flow, on commit `a23c316`. Every part passed but the worst-path report, whose parser
 stopped on a shift hold path that starts at an input port; the parser was fixed in `95fccae`. `4d89f06` has the flow, constraints and hand-off
-scripts of `a23c316` with that fix, and run r10 repeated run r9's layout and every figure exactly, since the flow repeats at a fixed thread count.
+scripts of `a23c316` with that fix, and run r10 gave run r9's figures: every sign-off figure, and each stage report, own-check line, worst path and hand-off result that run r9's record
+quotes, were equal, and so was the layout picture, byte for byte, since the flow repeats at a fixed thread count. The two layouts were not compared file to file.
 The figures below name run r10; they are also run r9's. A clean checkout of `4d89f06` rebuilds release 1.1 with
 `make signoff THREADS=12 FLOW_THREADS=6` (release notes 1.1, Rebuilding).
 
