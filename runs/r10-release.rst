@@ -52,7 +52,7 @@ Every stage report equals run r9's, line for line where run r9's record quotes i
    worst tree net clknet_2_0_0_clk_adc 87.7 ps
 
 The ECO stage's clock pass again made no edit, and its repair pass mended the one setup endpoint of run r9 (``u_dac.u_regs.rdata_q[28]``)
-in the same way. The flow repeats at a fixed thread count; the two layouts were not compared file to file (run r9's build was on another machine), but wire length, vias, cell counts and the layout picture are equal.
+in the same way. The flow repeats at a fixed thread count; the two layouts were not compared file to file (run r9's build was on another machine), but wire length, cell counts and the layout picture are equal.
 
 Sign-off
 --------
