@@ -13,7 +13,7 @@ ECO_OPENROAD = FLOW_SDC=$(abspath $(FLOW_SDC)) QT_QPA_PLATFORM=offscreen openroa
 -include eco/digest.mk
 
 .PHONY: eco1-source eco1-synth eco1-bench eco1-function eco1 eco1-paths eco1-signoff eco1-own-checks \
-  eco1-worst-paths eco1-handoff eco1-lef-check eco1-stamp
+  eco1-worst-paths eco1-handoff eco1-lef-check eco1-stamp eco1-pictures
 
 # the patched copy of the sources, with its own design.json
 eco1-source:
@@ -131,3 +131,12 @@ eco1-lef-check:
 	  diff <(tail -n +2 build/handoff/varazze_awg.lef) <(tail -n +2 build/handoff_eco1/varazze_awg.lef) | head -10; \
 	  exit 1; \
 	fi
+
+# the layout picture of the ECO database and a close-up of one touched
+# register (eco/pictures.tcl)
+eco1-pictures: $(ECO_FINAL_DB)
+	ECO_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init eco/pictures.tcl \
+	  > $(ECO_BUILD)/logs/pictures.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/pictures.log; exit 1; }
+	ECO_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui eco/pictures.tcl \
+	  > $(ECO_BUILD)/logs/pictures_closeup.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/pictures_closeup.log; exit 1; }
+	grep "^close-up" $(ECO_BUILD)/logs/pictures_closeup.log
