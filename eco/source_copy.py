@@ -15,7 +15,7 @@ import subprocess
 import sys
 import tempfile
 
-COPIED = ["Makefile", "design.json", "rtl", "sim", "tb", "model", "tests", "flow", "constraints", "scripts", "handoff"]
+COPIED = ["Makefile", "design.json", "doc", "rtl", "sim", "tb", "model", "tests", "flow", "constraints", "scripts", "handoff"]
 
 
 def fail(message):
