@@ -226,3 +226,51 @@ counted 957 spares in 29 groups. Run r9's worst-path report stopped on an input-
      - low
      - ``make worst-paths`` lists the three worst setup and hold paths of each mode at SS and FF, with what dominates each, and the README says what limits the worst setup slack.
      - ``make worst-paths-cases``
+
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (offset-binary DAC words by a metal-only ECO) first carried a format register, ``DAC_FORMAT`` at ``0x4C`` in the dac domain.
+It was reviewed by one reviewer who had only the requirements, the plan and the released design, and who worked cases through it.
+The plan was then changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the format bit at 1 and the sequencer stopped, every DAC word is 0x800. A ``dac_rst_n`` cleared the port registers to 0x000 and the bit to 0,
+       which an offset-binary converter reads as negative full scale, for the whole stretched reset (at least 32 cycles) and after it, until software wrote the bit again.
+       In the APB domain the bit would move the fault to ``apb_rst_n``, which alone would change the format of a waveform that is still playing.
+     - high
+     - No register and no option. The format is fixed at offset binary by the metal change, and bit 11 of each port register resets to 1, so a dac reset gives mid-scale.
+     - ``reset_dac`` on the patched copy (a dac reset alone in mid-playback, 0x800 on every DAC word from the stated edge, during and after the reset, checked at each edge); ``format``
+   * - E2
+     - A read-back of the format bit changed the D cone of ``u_dac.u_regs.rdata_q[0]``, in the read multiplexer whose bit 28 is release 1.1's worst setup path
+       (+18.4 ps, reached by a threshold-voltage swap that a metal-only change cannot make). Its decode taps on the address register would load that path's nets.
+     - medium
+     - Gone with the register (E1). The ECO touches only the four paths into bit 11 of the port registers, chosen by their slack on release 1.1's extraction
+       (specification, Offset-binary ECO).
+     - ECO run record: slack of the four touched paths before and after, and the worst paths of each mode on the ECO database
+   * - E3
+     - The frozen check compares the ECO with its start, which is a rebuild. The flow took its thread count from ``THREADS``, 8 by default,
+       while release 1.1's layout is that of six threads. A plain ``make signoff`` could rebuild another layout, the ECO would start from it, and placement
+       and base layers would pass against it, which gives metal masks for a base that was never released.
+     - high
+     - A digest of release 1.1's base layers (instances, masters, locations, orientations, fill) from run r10 at six flow threads is committed,
+       and the ECO stops when its rebuilt start gives another digest. The flow's default thread count is six (``FLOW_THREADS ?= 6``).
+     - ``make eco1-digest`` in ``make signoff``; ``make eco1-digest-cases``. A start of release 1.1 built at eight flow threads came out equal to run r10's,
+       routing included (the DEF files differ only in comment lines), so the check accepts its digest and cannot be seen to turn it down.
+       The case instead turns down a start with one filler moved one site. The thread count stays pinned, since other counts and tool versions were not tried.
+   * - E4
+     - The plan put the port registers' reset at the first ``dac_clk`` edge after ``dac_rst_n`` falls, where it is the third,
+       and gave the stopped output as mid-scale, where a stopped sequencer still sends the enabled pilots.
+     - low
+     - The reset edge is that of release 1.1, stated in the specification (Resets). The stopped output is mid-scale plus the enabled pilots.
+     - the per-edge check of ``reset_dac``; the stated edge in the specification

@@ -7,6 +7,23 @@ where it drives the ``dac_clk`` pin on the keep-out's west face.
 The ports and their behaviour are defined in the interface manual, the physical plan and the targets in the specification,
 and the scan procedure in the test protocol. Figures below are from run r10 (release 1.1), which gave run r9's figures, unless another run is named.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a metal-only ECO (specification, Offset-binary ECO). For the chip top it changes the DAC data only.
+The four DAC words (``dac0_i``, ``dac0_q``, ``dac1_i``, ``dac1_q``) leave in offset binary, so the converters must take offset binary,
+and a ``dac_rst_n`` sets them to mid-scale (0x800). Release 1.1 and earlier sent two's complement and reset the words to 0x000.
+The markers do not change (interface manual, Band sample path).
+
+Pins, pin order, outline, placement, clock tree and power grid are those of release 1.1. The LEF abstract equals release 1.1's except for its first line,
+which names the database that it came from. ``make signoff`` builds every other view from the ECO database under ``build/handoff_eco1/``,
+and these replace release 1.1's: GDS, DEF, netlists, SPEF, SDC by mode and corner, Liberty (late and early, SS and FF), scan chains and protocol,
+and the power and IR reports.
+
+The ECO changes no scan chain, because the spare inverters that it uses are not scan cells.
+In capture, bit 11 of each of the four DAC port registers takes the inverse of the value that it took in release 1.1,
+so patterns generated from release 1.1's netlist expect the wrong value there. ATPG patterns regenerated from the release 1.2 netlist account for it.
+
 Hand-off views
 --------------
 
@@ -386,6 +403,7 @@ The spares appear as ``spare_*`` instances in the netlists, the DEF and the GDS.
 so the chain file and the test protocol leave them out, and a chip-level tool that lists unclocked registers or open outputs will show them.
 No spare reaches a port, so the Liberty models and the SDCs do not change. The gates and tie cells are dont_touch,
 and a change that uses a spare must clear its dont_touch first.
+Release 1.2 uses four of the ``INVx1``, one in the path into bit 11 of each DAC port register (Release 1.2), and leaves the other 953 spares as described above.
 
 Not signed off
 --------------

@@ -4,7 +4,7 @@ Varazze-AWG interface
 This manual gives what is seen at the ports and registers of ``varazze_awg``.
 It is complete enough to write a testbench and a reference model from.
 Numbers are decimal unless written as hexadecimal (``0x``).
-All data words are two's complement unless a field is marked unsigned.
+Data words are two's complement unless a field is marked unsigned. The four DAC words are offset binary (Band sample path).
 
 Ports
 -----
@@ -76,7 +76,7 @@ Ports
      - out
      - 12 each
      - ``dac_clk``
-     - band 0 I and Q DAC words, registered
+     - band 0 I and Q DAC words, offset binary, registered
    * - ``dac0_mark``
      - out
      - 1
@@ -135,7 +135,7 @@ A reset of one domain alone leaves the other two running.
      - An access in flight to the dac or adc domain is dropped. If the receiving domain had already performed it, it stays performed.
        Playback and tracking go on.
    * - ``dac_rst_n``
-     - Sequencer stops, every dac-domain register returns to its reset value, the DAC and marker outputs are 0,
+     - Sequencer stops, every dac-domain register returns to its reset value, every DAC word is mid-scale (0x800) and the markers are 0,
        and the correction in effect and both correction phases are 0. Memory contents are kept.
      - APB accesses to the dac domain end with ``apb_pslverr`` = 1 and no side effect while it is in reset.
        The estimator abandons a correction transfer in flight, and after every dac reset it sends its latest correction again,
@@ -147,6 +147,9 @@ A reset of one domain alone leaves the other two running.
        After the reset the estimator sends a correction of 0 for both bands, so the dac domain stops applying the old one.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+The DAC and marker outputs take their reset values at the third ``dac_clk`` edge after ``dac_rst_n`` falls and keep them for the whole internal reset.
+After the reset the DAC words stay at 0x800 until a played sample or an enabled pilot reaches them, because the sequencer and the pilots are off after reset.
 
 Modes
 ~~~~~
@@ -455,7 +458,7 @@ none if it was ``last`` and ``repeat`` is 0, and otherwise the entry index plus 
 Writing ``run`` = 0 stops playback at the end of the entry that is playing.
 ``run`` also returns to 0 when playback stops after ``last``.
 Entries follow each other without a gap. While the sequencer is stopped, every band sample is 0 and the marker is 0,
-while the NCO and pilots keep running.
+while the NCO and pilots keep running. Each DAC word is then mid-scale plus the band's enabled pilots, and 0x800 when none is enabled.
 
 Segment words
 ~~~~~~~~~~~~~
@@ -516,7 +519,9 @@ With ``p = (Q_k[n] + C[n])[31:24]`` and ``U(i) = round(65 sin(2 pi (i + 0.5) / 2
 ``psin(p)`` is ``U(p[5:0])``, ``U(63 - p[5:0])``, ``-U(p[5:0])`` or ``-U(63 - p[5:0])`` for ``p[7:6]`` = 0 to 3, and ``pcos(p) = psin(p + 64)`` modulo 256.
 A pilot adds ``pcos + j psin`` when its ``PILOT_EN`` bit is 1, else 0. The pilot phases run whether enabled or not.
 
-Output. ``dacb_i = sat12(d_i + pcos_0 + pcos_1)`` and ``dacb_q = sat12(d_q + psin_0 + psin_1)``.
+Output. ``s_i = sat12(d_i + pcos_0 + pcos_1)`` and ``s_q = sat12(d_q + psin_0 + psin_1)``.
+The ports carry them in offset binary, ``dacb_i = s_i + 2048`` and ``dacb_q = s_q + 2048`` as 12-bit unsigned numbers, which is s with bit 11 inverted.
+The format is fixed in the layout, and no register selects it. Release 1.1 and earlier sent s itself, in two's complement, and reset the words to 0x000.
 ``dacb_mark`` is 1 on the output sample whose x[n] is the first sample of an entry.
 The pipeline latency from a segment read to the output is fixed; samples of both bands with the same n leave on the same cycle.
 

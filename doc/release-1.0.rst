@@ -9,6 +9,10 @@ build folder: every stage from the RTL to GDS, the sign-off command in full, the
 Every target of the project's own checks is met. CI (``bash .ci/run``) passed on a clean clone of this commit with an empty HOME (7 passed, 0 failed).
 An earlier candidate, commit ``c052f28`` (run r5), missed the ``adc_clk`` insertion in shift (367.1 ps against 350 ps) and is superseded.
 
+The RTL was frozen at commit ``3f0f516``. It changed once after the freeze, in ``843ba63``, where each clock controller was made to hold its domain's
+shift enable off until it has stopped the functional clock, because the bench run ``scan`` failed on the final netlist of run r2 (design review, T1).
+The outline fixed at the freeze, 242.784 x 151.740 um (36,840 um2), is laid out from run r3 on.
+
 The block
 ---------
 
@@ -65,7 +69,7 @@ Figures
 Views
 -----
 
-``make handoff`` builds the views from the final database, and ``make handoff-check`` checks each one (README, Hand-off views):
+``make handoff`` builds the views from the final database, and ``make handoff-check`` checks each one (run r7's record, Hand-off views):
 the GDS with the SRAMs as references, the DEF, a LEF abstract, netlists with and without physical cells, SPEF at SS and FF,
 an SDC for each mode and corner, Liberty models of func at SS and FF, the scan chains and the test protocol in machine-readable form,
 and the power and IR reports with the drop maps.
@@ -74,14 +78,14 @@ Known weaknesses
 ----------------
 
 * The ``adc_clk`` insertion in shift, 330.8 ps, leaves 19.2 ps to the project's 350 ps target. It rests on the ECO stage's split of three slow
-  nets of the adc tree, whose thresholds were set on one run (README, Known weaknesses).
+  nets of the adc tree, whose thresholds were set on one run (specification, Known weaknesses).
 * Hold inside the block is +5.3 ps at FF. Flat timing at a chip top can read a block's internal hold a few picoseconds worse than the block
   alone, so the chip top should include the block's internal paths in its hold timing (integration notes, Not signed off).
 * The SRAMs have no layout, a typical-only timing view and no workload power model, so DRC and LVS inside them are the chip top's, and the figures
   that rest on them are estimates.
 * A joint rise of ``scan_mode`` and ``scan_en`` relies on a tester rule for the APB domain (design review T3), which no test covers.
 * The Liberty models carry no OCV derate and read optimistic hold at the outputs; no TT, shift or capture model is delivered.
-* The README lists every weakness found, including the mutants that survive with their arguments.
+* The specification lists every weakness found (Known weaknesses), including the mutants that survive with their arguments.
 
 Rebuilding
 ----------

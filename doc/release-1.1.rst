@@ -8,10 +8,18 @@ the project's own checks, the worst paths of each mode and the hand-off views wi
 Its sign-off run and ``signoff run signoff/varazze_awg.toml --release`` on that build each printed
 ``SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 The flow of release 1.1 was first run clean on commit ``a23c316`` (run r9, ``make signoff THREADS=6``), whose run ended ``make signoff: some part FAILED``
-because the worst-path report stopped on a path that starts at an input port. ``4d89f06`` is ``a23c316`` with that parser fixed (``95fccae``)
+because the worst-path report stopped on a shift hold path that starts at an input port. Every other part of run r9 passed.
+``4d89f06`` is ``a23c316`` with that parser fixed (``95fccae``)
 and with documents; run r10 gave run r9's sign-off figures and the stage, own-check, worst-path and hand-off results that run r9's record quotes,
-each equal, so the figures below are those of both runs.
+each equal, so the figures below are those of both runs. The layout picture was equal byte for byte as well, since the flow repeats at a fixed
+thread count, but the two layouts were not compared file to file.
 Release 1.0 (commit ``fb65ba1``, run r7) stays as it was released (release notes 1.0).
+
+The sign-off record ``runs/signoff.csv`` was renewed by ``signoff run --record`` on the build of run r9, because cells, cell area and wire grew
+with the spares and setup and hold moved. It held run r5's figures before. Run r10 gave every recorded figure equal, so the record was not renewed again.
+CI (``bash .ci/run``) passed on a clean clone of ``4d89f06`` with an empty HOME, with 7 passed and 0 failed in 17 minutes (``THREADS=4``).
+Once, on a loaded machine, a CI attempt on an earlier commit failed its function step when the sign-off command could not start one mutant bench
+(``Text file busy``). The next attempt passed.
 
 Changes since release 1.0
 -------------------------
@@ -25,7 +33,7 @@ Each change answers a finding of the review of release 1.0 (design review, Revie
      - Why
    * - The tree stage bounds every clock net of the built tree: a leaf at 45 ps or 45 um to its farthest sink, a tree net at 75 ps, both on placement
        estimates at the slow corner, by copies of the driver for far loads and a BUFx16f for a slow tree net's BUFx12. Tree nets longer than 90 um
-       take the trunk's double-width rule (specification, Clock trees).
+       take the trunk's double-width rule (specification, Clock trees). The bounds were tried on runs c4 to c8.
      - In release 1.0 the ECO stage split three ``adc_clk`` tree nets of 100.1 to 199.5 ps and three leaves over 55 ps after routing,
        and detail-routed the whole block to do it, on timing that no longer fitted the edited nets.
    * - The flow's constraints give the functional ports their budgets against ``scan_clk``, as the shift and capture constraints do,
@@ -82,6 +90,14 @@ Figures
      - unchanged: one sample per band per ``dac_clk`` cycle, 57.25 ns, 22 of 22 gate-level runs, 29 of 30 mutants
      - the same
 
+The ECO stage's clock pass found no clock net to mend. Skew and insertion are measured per fast domain, controller included,
+in func, shift and capture at SS and FF on the final extraction, and ``make clock-nets`` reports the worst input slew of every clock net
+after the tree stage, after global route and on the final extraction.
+Shift hold from ``adc_data`` was met before routing, at +15.2 ps at FF after global route against ``scan_clk``, from the flow's own constraints.
+The Liberty optimism is measured in setup with the late model and in hold with the early one, at SS and FF, and the largest pessimism is 0.220 ps,
+at the DAC outputs, from the interpolation between timed loads.
+The floorplan check counts and spaces the 957 spare cells and turns down its bad input.
+
 Three figures moved the wrong way. The ``adc_clk`` insertion in shift rose by 5.8 ps and its skew by 8.1 ps, and the clock slew at the registers by 3.0 ps,
 because the tree stage bounds the nets on placement estimates, which read long nets low, where release 1.0's ECO stage split the slowest ones on their extraction.
 
@@ -95,7 +111,80 @@ Known weaknesses
   that rest on them are estimates.
 * A joint rise of ``scan_mode`` and ``scan_en`` relies on a tester rule for the APB domain (design review T3), which no test covers.
 * The Liberty models carry no OCV derate, and no TT, shift or capture model is delivered.
-* The README lists every weakness found, including the mutants that survive with their arguments.
+* The specification lists every weakness found (Known weaknesses), including the mutants that survive with their arguments.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database and its SPEF, and ``make handoff-check`` checks each one and then gives each check
+the bad inputs in ``tests/cases/handoff_*``, which it must turn down. The first line of each view names the script that wrote it and the database with its SHA-256
+(the GDS carries that line as its library name). The views are described in the integration notes (Hand-off views).
+The table gives how each view of release 1.1 was checked, with the result on run r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/``
+     - Written by
+     - Checked by
+     - Result on run r10
+   * - GDS
+     - ``varazze_awg.gds``
+     - the platform's KLayout script on the hand-off DEF, then ``handoff/physical_gds.py``
+     - equal in cells, instances and shapes to the GDS that the sign-off run judged (found by its SHA-256 in the run's report);
+       each SRAM an empty cell placed as often as the DEF places it; the run's DRC and LVS passed
+     - pass: equal to the judged GDS; 6 SRAM references without layout; the run's DRC and LVS passed
+   * - DEF
+     - ``varazze_awg.def``
+     - ``handoff/physical_views.tcl``
+     - read back into OpenROAD against the database: die, pins, every instance's master, place and orientation, every net's connections and wire, blockages
+     - pass: 188 pins, 252,144 instances, 103,350 nets equal
+   * - LEF abstract
+     - ``varazze_awg.lef``
+     - ``handoff/lef_abstract.tcl``
+     - read back into OpenROAD against the DEF's pins (direction, use, layer, box), obstructions by layer, the keep-out free on M1 to M5,
+       each bump feed point on an M9 pin of its rail; the block alone in a test top with every signal pin routed
+     - pass: 188 of 188 pins; obstructions complete; keep-out free on M1 to M5; 13 and 13 feed points on their straps;
+       186 pins routed with 0 violations in the test top
+   * - netlists
+     - ``varazze_awg.v``, ``varazze_awg_physical.v``
+     - ``handoff/physical_views.tcl``
+     - equal, instance by instance and pin by pin, to the netlists that the sign-off run exported from the database whose GDS its LVS compared
+     - pass: 103,623 instances equal in both; every DEF component in the physical netlist
+   * - SPEF
+     - ``varazze_awg_SS.spef``, ``varazze_awg_FF.spef``
+     - ``handoff/timing_spef.py`` from the flow's extraction
+     - line by line against the sign-off run's extraction
+     - pass: equal apart from the date line (5,041,188 lines each)
+   * - SDC
+     - ``varazze_awg_MODE_CORNER.sdc``, func, shift and capture at SS and FF
+     - ``handoff/sdc_write.tcl``, ``handoff/sdc_resolve.py``
+     - each read by OpenSTA on the final netlist and SPEF; worst setup and hold against the sign-off run's within 0.5 ps,
+       each port's slack against the mode SDC within 0.1 ps
+     - pass: all six; worst setup and hold equal to sign-off's (for example shift FF hold 6.762 ps against 6.8); 186 ports within 0.001 ps
+   * - Liberty
+     - ``varazze_awg_func_SS.lib``, ``varazze_awg_func_SS_early.lib``, ``varazze_awg_func_FF.lib``, ``varazze_awg_func_FF_early.lib``
+     - ``handoff/liberty_write.tcl``, one corner a session, without a driving cell; clock-to-output tables timed flat at 13 loads
+     - the late model in setup and the early model in hold, in a wrapper against flat timing at each port; no port more than 0.5 ps optimistic
+     - pass: at most 0.232 ps optimistic (DAC outputs, hold, SS); largest pessimism 0.220 ps
+   * - scan
+     - ``scan/varazze_awg.scan_chains``, ``scan/varazze_awg.scan_protocol.json``
+     - ``handoff/scan_chains.tcl``, ``handoff/scan_protocol.py``
+     - chains traced again flop by flop in a netlist of the database; the protocol against the chains (ports, lengths, domains, one domain a chain,
+       10% in a domain, shift cycles) and against a simulation of the RTL controllers for the launch and capture edges
+     - pass: 16 chains, 8,148 flops; dac launch and capture at edges 20 and 21, adc at 12 and 13, at every phase
+   * - power and IR
+     - ``power/varazze_awg.power.rpt``, ``ir/varazze_awg.{VDD,VSS}.ir.rpt``, ``ir/varazze_awg.{VDD,VSS}.drop.png``
+     - ``handoff/power_report.py``, ``handoff/ir_report.py``, ``handoff/ir_map.py``
+     - the instance sum and the SRAM additions against the sign-off run's power; the worst pin against the solver's log;
+       each map read back with a marker at every feed point
+     - pass: 48.82 mW; worst drop 16.1 mV (VDD) and 17.0 mV (VSS); 13 of 13 feed points marked on each map
+
+The netlist is tied to the GDS through the sign-off run's LVS. The netlists equal the run's own export of the database whose GDS its LVS compared,
+and the hand-off GDS equals that GDS. That LVS traces metal and vias to the cells' pins, with the SRAMs as black boxes, and compares no devices,
+since the kit has no LVS deck. The hand-off checks read the sign-off run's report and hashes, so they fail on a database or constraint file
+that the run did not judge. Chip-level routing with the PLL in the keep-out, and the chip's connection to the M9 pins through its bumps, were not checked.
 
 Rebuilding
 ----------

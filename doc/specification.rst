@@ -3,7 +3,7 @@ Varazze-AWG specification
 
 Varazze-AWG is the digital generator of a two-band arbitrary waveform generator.
 Each band reads complex samples from a segment memory, filters them with a symmetric crossover FIR,
-rotates them by an NCO, adds two pilot tones and drives a registered 12-bit I and Q DAC word with a marker,
+rotates them by an NCO, adds two pilot tones and drives a registered 12-bit offset-binary I and Q DAC word with a marker,
 one sample every ``dac_clk`` cycle. The two DAC pairs are LO-mixed outside the block into two adjacent 1 GHz bands.
 A loopback estimator measures the four pilots on a 12-bit ADC word, and a PI loop for each band corrects the band's frequency,
 and through it its phase, so that the pilots stay on their programmed references.
@@ -66,6 +66,10 @@ All other registers use ``rst`` synchronously, since ASAP7 scan flip-flops have 
 While ``scan_mode`` is 1, ``rst`` is held inactive at the input of the two plain flip-flops.
 The reset synchronizers and the registers inside the clock controllers are not on scan chains.
 
+The first ``dac_clk`` edge after ``dac_rst_n`` falls loads the first plain flip-flop and the second loads ``rst``,
+so the port registers, like the domain's other registers that reset, take their reset value at the third ``dac_clk`` edge after the fall.
+They hold it for the whole stretched reset.
+
 A reset of one domain alone leaves the other two running.
 The outcomes seen at the ports are listed in the interface manual (Clocks, resets and modes, and APB access).
 They follow from the behaviour below.
@@ -84,7 +88,8 @@ They follow from the behaviour below.
      - A dac or adc receiver that has already taken a command performs it but does not acknowledge the withdrawn request,
        and waits for the request to be low before it takes another one.
    * - ``dac_rst_n``
-     - The sequencer stops, the dac-domain registers return to their reset values, and the outputs, the correction in effect and both correction phases are 0.
+     - The sequencer stops and the dac-domain registers return to their reset values.
+       The DAC words are mid-scale (0x800), and the markers, the correction in effect and both correction phases are 0.
        Memory contents are kept.
      - The bridge sees the dac reset flag through a two-stage synchronizer and ends with ``apb_pslverr`` each dac access that starts or is in flight while the flag is set.
        The adc side's correction sender sees the same flag. It abandons a transfer in flight and sends its latest word again after the reset.
@@ -301,7 +306,8 @@ A stage holds about one of these: half of a 16-by-16 multiplier, a 32-bit add, a
    would leave a 72 degree pilot offset after a 20-sample entry, which the loop would then remove from the waveform.
    The correction phase is added to each pilot's phase ahead of its table, so the pilots move with the correction and the loop is closed.
    The pilot amplitude of 65 LSB puts the tones 30 dB below the 12-bit full scale.
-6. Output. The sum is rounded, saturated to 12 bits and registered at the port. The marker travels with the first sample of each entry.
+6. Output. The sum is rounded, saturated to 12 bits, turned into offset binary by inverting bit 11, and registered at the port.
+   The marker travels with the first sample of each entry.
    Samples of both bands with the same index leave on the same cycle.
 
 Estimator
@@ -635,6 +641,60 @@ The floorplan check counts the groups and the cells in each. It holds every grid
 neighbouring grid groups within the pitch plus 3 um, and each of the other three groups within 10 um of the centre of its registers,
 and it checks the tie and dont_touch rules. On a database from global placement, which has no spares yet, it reports them as not checked.
 
+Offset-binary ECO
+-----------------
+
+Release 1.2 differs from release 1.1 only in the format and reset value of the four DAC words (interface manual, Band sample path).
+Release 1.1 and earlier sent them in two's complement and reset them to 0x000.
+The change is made as a metal-only ECO on the routed database of release 1.1. No cell is added, removed, moved or resized
+and no clock net is touched, so only the metal and via masks change.
+
+Four spare ``INVx1``, from the grid groups of the south row and the ``spare_dac_out_*`` group, are each connected between the reset term of
+bit 11 of one port register and that register's D pin. The register then resets to 1 and holds the inverted bit.
+The inverters go on the path into the register, not between the register and its port. On release 1.1's final database and extraction
+(run r10's build, functional constraints of sign-off) the path into the register has at least as much setup slack as the path to the port on every word,
+and it is a register-to-register path inside the block. The path to the port carries the 400 ps output budget that the converters rely on,
+and an inverter there would set bit 11 apart from bits 10 to 0 at the port. Leaving that path alone keeps the port timing and the timing views of release 1.1.
+The table gives both paths of bit 11 before the ECO, from ``eco/touched_paths.tcl``; the run record of the ECO gives them after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Into the register, setup at SS (ps)
+     - Into the register, hold at FF (ps)
+     - Register to port, setup at SS (ps)
+     - Register to port, hold at FF (ps)
+   * - ``dac0_i``
+     - 413.8
+     - 34.8
+     - 404.6
+     - 61.2
+   * - ``dac0_q``
+     - 562.9
+     - 24.8
+     - 432.6
+     - 50.5
+   * - ``dac1_i``
+     - 538.5
+     - 23.6
+     - 410.9
+     - 57.1
+   * - ``dac1_q``
+     - 457.2
+     - 33.3
+     - 430.8
+     - 52.4
+
+The RTL of release 1.2 is that of release 1.1 with the patch ``eco/rtl.patch``, which make applies to a copy of the sources under ``build/eco1/src``.
+The reference model and the testbench of the copy are patched to match. The RTL patch puts the inversion where the ECO puts its inverter,
+so that equivalence between the ECO netlist and the netlist synthesized from the copy matches register by register.
+The released RTL, constraints and flow scripts stay as they are, so make rebuilds release 1.1's database, and the ECO starts from that rebuild.
+A rebuild with another tool version, or at another flow thread count, can give another layout, on which every later check would pass for base layers that were never released. (A build of release 1.1 at eight flow threads gave run r10's layout exactly, routing included; no other count was tried.)
+Before the ECO starts, the digest of the rebuilt base layers (every instance with its master, location and orientation, fill included)
+is therefore compared with the committed digest of release 1.1's, taken from run r10 at six flow threads, and the ECO stops when they differ.
+The ECO is signed off with ``signoff/varazze_awg_eco1.toml``, which has the locked limits unchanged and a frozen table with release 1.1's final database as its start.
+
 Size
 ----
 
@@ -732,6 +792,29 @@ Timing is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and ho
      - two full-width pulses per capture, no short pulse at a mode change
      - clock-controller simulation
 
+Worst paths and setup margin
+----------------------------
+
+``make worst-paths`` lists the three worst setup and hold paths of each mode at SS and FF on the final database.
+Run r9's report is quoted in its record, and run r10 gave the same report.
+
+The worst setup path of run r10, +18.4 ps in func and capture at SS, runs from ``u_dac.u_access_rx.addr_q[3]`` through the dac register file's
+read multiplexer into ``u_dac.u_regs.rdata_q[28]``. It has 9 levels, 857.5 ps of cell delay, 47.1 ps of wire and 23.7 ps of skew.
+It read -35.2 ps on the extraction before the ECO stage, whose repair mended it with one threshold-voltage swap and a margin of 0 ps,
+so the repair is what limits it.
+The next paths are release 1.0's worst, band 1's ``u_nco.phase_q[9]`` into its cosine table (+31.4 ps, 14 levels behind an x1 scan flip-flop
+that drives a long wire) and band 0's into its sine table (+32.1 ps).
+In run r7, 14 endpoints lay below 50 ps and 104 below 75 ps, mostly in the rotators and FIR multipliers.
+
+None of the following is in the flow. For more setup margin they would be tried in this order:
+
+#. a setup margin of about 30 ps in the ECO stage's repair, with SLVT swaps on the register read multiplexer,
+   which has room under the 35% SLVT limit (14.7% used)
+#. ``SDFHx2`` for the NCO phase flip-flops, placed beside the tables that they address
+   (in a timer-only trial on run r7's database the larger flip-flop alone gave that path 26 ps more)
+#. useful skew at ``u_nco.phase_q`` (earlier) and the table registers (later), within the 80 ps skew target
+#. beyond about 35 ps, the rotator and FIR paths together, which need a pipeline change in the RTL, made as an ECO patch on the frozen RTL
+
 Verification
 ------------
 
@@ -801,4 +884,58 @@ Scripts in the project cover what the sign-off command does not measure.
 Each script is seen to fail once on a deliberately broken input.
 The sign-off command covers the rest: the testbench on RTL and netlists, coverage and mutants, equivalence, crossings,
 timing in all modes at both corners, electrical limits, placement, routing, the grid, static IR drop, DRC and LVS.
-The sizes and delays in this document are estimates made before synthesis. Measured figures are kept in ``runs/`` and the README.
+The sizes and delays in this document are estimates made before synthesis, except where a run is named.
+Measured figures are kept in ``runs/`` and the README.
+
+Known weaknesses
+----------------
+
+The design departs from the plan, or was checked less than fully, in the points below. Figures are from run r10 unless another run is named.
+
+* Mutants survive the bench (29 of 30 caught, 16 of 20 in control). Each was read against this specification, and none changes a behaviour that it states.
+
+  * ``word_tx.v:51``, ``pending`` never clears. The sender resends its held word every 10 ``adc_clk`` cycles.
+    A new correction waits for the transfer in flight, which adds at most 18 ns. On a copy of the RTL with this change the first update took
+    57.25 to 75.25 ns over ten grid phases, against 76 ns allowed. A repeated word loads a value that the receiver already holds.
+  * ``apb_bridge.v:70``, ``penable_q`` resets to 1. It is read only ANDed with ``psel_q``, which resets to 0,
+    and both reload from the ports at the first edge after reset.
+  * ``cordic_vector.v:60``, ``valid_pipe`` not cleared by reset. Its input is held at 0 by the same reset,
+    which lasts at least 18 ``adc_clk`` cycles, longer than the 8-stage pipe.
+  * ``sequencer.v:32``, ``slot_q`` resets to 2. The four-cycle frame of the dac domain moves against the end of the reset,
+    and this specification fixes no cycle between a ``run`` write and the first sample.
+  * ``sim/fakeram7_64x256.v:20``, ``ce_in`` stuck at 1 in the plan memory model. ``we_in`` is raised only together with ``ce_in``,
+    and the wrapper loads its read register only after a read.
+
+* Two of the newer mutant catches are narrow. The ``done`` reset is caught by 0.25 ns at one grid phase of the ``estimator`` run,
+  and the correction sender's condition in one trial of 32 of ``scan_ordered``. A change to the bench's clock offsets or the pipeline depth could lose them.
+* The bench runs ``scan`` and ``scan_ordered`` pass through shift without ``scan_clk`` pulses, because the RTL has no chains.
+  The shift path itself is covered by the scan shift simulation on the netlist. ``tests/occ`` and ``tests/scan`` have no delays,
+  so the timing of the shift enable rests on static timing.
+* A joint rise of ``scan_mode`` and ``scan_en`` is safe in the APB domain only if ``apb_clk`` does not rise in the nanosecond before it (design review, T3).
+  No sign-off mode times that margin and no test covers it. The return to func relies on the tester rule that ``scan_mode`` falls 40 ns after ``scan_en`` (design review, T2).
+* The tree stage's bounds (45 ps or 45 um at a leaf, 75 ps in the tree, the wide rule beyond 90 um) were set from run r7's trees and tried on runs c4 to c8.
+  The longest ``adc_clk`` tree net, ``clknet_2_0_0_clk_adc`` (126 um), read 87.7 ps on the extraction of run r10 against the ECO stage's 90 ps,
+  because placement estimates read long nets low. A change that moves the trees can bring a net over the ECO stage's bounds.
+  The ECO stage then splits it after routing, timed on the extraction from before its edits, with a detailed route of the whole block.
+  Its DRT-1231 recovery ran once on a provoked case (run e1), and the stop after a repeated net has not run.
+* The ``adc_clk`` controller stands at the centre of its registers, not at its pin as the plan had it,
+  and each controller's own registers get a clock buffer at global route.
+* The IR feed points are the bump sites moved onto the nearest M9 strap of their rail, by up to 8.3 um, each fed as one point.
+  The chip's drop to the bumps adds to the block's.
+* Power and IR drop count each SRAM at its Liberty power plus the limits' macro power, as sign-off adds them,
+  so the memories' share (28.2 mW of 48.8 mW) is an estimate.
+* DRC ran on 80 of the die's 400 windows, as the sign-off command samples them, and the SRAMs have no layout.
+  LVS traced the metal to the cells' pins with the SRAMs as black boxes.
+* In shift, hold is not checked on D paths between domains, because SE selects SI at every scan flip-flop.
+  ``tests/scan`` traces the SE source of every scan flip-flop.
+* SLVT is allowed in the logic, where the plan kept it for the clock network. With it the placed ``dac_clk`` slack is +41 ps, without it -41 ps.
+* ``FIR_TAPS`` is 3, and the planned size was corrected to about 100,000 cells (Size), with the chains 10 dac, 5 adc and 1 apb.
+* The Liberty models hold no OCV derate, and their input arcs assume a sharp edge. No TT model and no shift or capture model is delivered.
+  Their clock-to-output tables were compared with flat timing at 10 fF only.
+* The spare cells sit in 29 groups. The DAC group stands where the bands meet, up to about 90 um from the far output registers,
+  which the grid's south row serves. The spare flip-flops have no clock and are on no chain, and the scan checks leave out flip-flops by the ``spare_`` prefix,
+  so a spare flip-flop that an ECO uses but leaves off a chain would not be flagged. One TIELO ties the 68 inputs of its group.
+* Once, on a loaded machine, the sign-off command's mutant run could not start one bench (``prlimit: ... Text file busy``) and CI failed its function step.
+  The next CI run passed, and nothing in the project was changed for it.
+* The LEF gives the bump feed points as properties, which tools ignore, and its route check places the block alone, without the PLL or the chip's bumps.
+  The test protocol's machine-readable form is the project's own JSON, and no ATPG tool has read it.
