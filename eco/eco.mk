@@ -2,7 +2,7 @@
 # final database (eco/offset_binary.tcl)
 ECO_BUILD := $(CURDIR)/build/eco1
 ECO_SOURCE := build/eco1/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/fourstate.patch
 ECO_CONFIG := signoff/varazze_awg_eco1.toml
 ECO_START := $(FLOW_BUILD)/6_final.odb
 ECO_START_SPEF := $(FLOW_BUILD)/6_final.spef
