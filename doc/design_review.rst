@@ -224,7 +224,7 @@ counted 957 spares in 29 groups. Run r9's worst-path report stopped on an input-
    * - H5
      - The release record gave the worst slack of each mode but not the paths behind it, nor what limits it.
      - low
-     - ``make worst-paths`` lists the three worst setup and hold paths of each mode at SS and FF, with what dominates each, and the README says what limits the worst setup slack.
+     - ``make worst-paths`` lists the three worst setup and hold paths of each mode at SS and FF, with what dominates each, and the specification (Worst paths and setup margin) says what limits the worst setup slack.
      - ``make worst-paths-cases``
 
 

@@ -131,7 +131,7 @@ pessimism of the model against flat timing in that group of ports, in ps.
 The differences at the outputs come from the linear interpolation between the 13 timed loads, which at 10 fF lay within 0.23 ps of a
 separate flat timing at that load on release 1.0's database (run r7). Other loads were not compared. The input checks are scalars taken from the same timing graph.
 The clock, reset and two unread address ports and the scan inputs, which are constant in func, are not compared.
-How each view was checked is listed in the README (Hand-off views).
+How each view was checked is listed in the release notes 1.1 (Hand-off views).
 
 The kit's SRAM macros have an abstract and a typical timing view but no layout, so their layout must come from the chip top.
 Until it does, the chip's DRC checks nothing inside the six macro areas (5,155 um2), including the spacing between a memory's own metal and the block's wires and

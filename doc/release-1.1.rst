@@ -195,4 +195,4 @@ and the flow repeats exactly at a fixed thread count. Release 1.1's run r10 took
 the sign-off command at twelve; run r9 took 3 h 37 min (13,045 s) on another machine of the same kind at six threads, beside other runs.
 A wall time holds for one machine: a clean ``make signoff`` of release 1.0 took 2 h 21 min on run r7's machine and 3 h 35 min on another machine of the same kind,
 with the same figures. Release 1.1 is rebuilt from a clean checkout of ``4d89f06`` with ``make signoff THREADS=12 FLOW_THREADS=6``; the flow's thread count
-(six) is what makes the layout repeat. Release 1.0 is rebuilt the same way from a clean checkout of ``fb65ba1``.
+(six) is what makes the layout repeat. Release 1.0 is rebuilt from a clean checkout of ``fb65ba1`` with ``make signoff THREADS=11``, whose Makefile takes the flow's threads from ``THREADS``, as run r7 did.

@@ -849,6 +849,13 @@ not from the RTL. The testbench compares the output samples and register reads w
        nothing changes in shift, exactly two steps one period apart in each capture
    * - ``scan_ordered``
      - entry with ``scan_mode`` first, and a correction transfer cut by a ``scan_mode`` excursion at every ``adc_clk`` cycle of its path
+   * - ``format`` (release 1.2)
+     - offset-binary words over full-scale, near-full-scale, small and zero samples of both bands, saturation high and low caused by the pilots alone,
+       and the stopped output (mid-scale plus the enabled pilots) between two passes, each word against the model
+
+From release 1.2, every run checks offset-binary words, and ``reset_dac`` also checks, at each ``dac_clk`` edge of a dac reset in mid-playback,
+the playback words up to the second edge and 0x800 on all four DAC words with markers at 0 from the third edge, through the reset and after it until the pilots
+are enabled again. The release 1.2 bench is the released one with the patch ``eco/bench.patch``.
 
 Scripts in the project cover what the sign-off command does not measure.
 

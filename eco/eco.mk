@@ -67,8 +67,13 @@ $(ECO_FINAL_DB): $(ECO_BUILD)/final.stamp
 
 eco1: $(ECO_FINAL_DB)
 
-# slack of the touched paths on release 1.1's database and on the ECO's
-eco1-paths: $(ECO_FINAL_DB)
+# The reports and checks below build nothing: make signoff runs some of them
+# side by side, and two makes that walk the same stamps would race.
+
+# slack of the touched paths on release 1.1's database and on the ECO's, and
+# the nets whose routing the ECO changed, from the two DEF files
+eco1-paths:
+	@test -f $(ECO_FINAL_DB) || { echo "no $(ECO_FINAL_DB): make eco1 first"; exit 1; }
 	PATHS_DB=$(ECO_START) PATHS_SPEF=$(ECO_START_SPEF) PATHS_OUT=$(ECO_BUILD)/reports/touched_before.txt \
 	  $(ECO_OPENROAD) eco/touched_paths.tcl > $(ECO_BUILD)/logs/touched_before.log 2>&1 \
 	  || { tail -5 $(ECO_BUILD)/logs/touched_before.log; exit 1; }
@@ -76,14 +81,21 @@ eco1-paths: $(ECO_FINAL_DB)
 	  $(ECO_OPENROAD) eco/touched_paths.tcl > $(ECO_BUILD)/logs/touched_after.log 2>&1 \
 	  || { tail -5 $(ECO_BUILD)/logs/touched_after.log; exit 1; }
 	cat $(ECO_BUILD)/reports/touched_before.txt $(ECO_BUILD)/reports/touched_after.txt
+	python3 eco/changed_nets.py --before $(FLOW_BUILD)/6_final.def --after $(ECO_BUILD)/6_final.def \
+	  > $(ECO_BUILD)/reports/changed_nets.txt
+	cat $(ECO_BUILD)/reports/changed_nets.txt
 
-eco1-signoff: eco1-synth $(ECO_FINAL_DB)
+eco1-signoff:
+	@test -f $(ECO_FINAL_DB) && test -f $(ECO_SOURCE)/build/flow/1_synth.v \
+	  || { echo "no ECO database or patched netlist: make eco1 eco1-synth first"; exit 1; }
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco1
 
 # The project's own checks on the ECO database: floorplan and spare cells,
 # clock trees at both corners in every mode, clock-net slew, scan shift
 # through every chain, and the four-state run on the patched RTL.
-eco1-own-checks: $(ECO_FINAL_DB) eco1-source
+eco1-own-checks:
+	@test -f $(ECO_FINAL_DB) && test -f $(ECO_SOURCE)/design_copy.json \
+	  || { echo "no ECO database or patched copy: make eco1 eco1-source first"; exit 1; }
 	@mkdir -p $(ECO_BUILD)/logs
 	@status=0; \
 	CHECK_DB=$(ECO_FINAL_DB) openroad -exit -no_init scripts/check_floorplan.tcl > $(ECO_BUILD)/logs/check_floorplan.log 2>&1 \
@@ -134,7 +146,8 @@ eco1-lef-check:
 
 # the layout picture of the ECO database and a close-up of one touched
 # register (eco/pictures.tcl)
-eco1-pictures: $(ECO_FINAL_DB)
+eco1-pictures:
+	@test -f $(ECO_FINAL_DB) || { echo "no $(ECO_FINAL_DB): make eco1 first"; exit 1; }
 	ECO_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init eco/pictures.tcl \
 	  > $(ECO_BUILD)/logs/pictures.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/pictures.log; exit 1; }
 	ECO_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui eco/pictures.tcl \
