@@ -410,7 +410,7 @@ Not signed off
 
 Sign-off judges the block as one flat layout. These items are outside what it judged, or missed:
 
-* Hold inside the block is met by +6.8 ps at FF in shift and +10.2 ps in func and capture, judged on the block alone. Flat timing of a chip with the block
+* Hold inside the block is met by +6.95 ps at FF in shift (release 1.2, run r11; +6.76 ps in release 1.1) and +10.2 ps in func and capture, judged on the block alone. Flat timing of a chip with the block
   inside it can read internal hold a few picoseconds worse (the chip's extraction around the block and its clock arrivals), so the chip top
   should time hold flat, with the block's internal paths included, rather than rely on this margin.
 * The SRAMs have no layout, so DRC and LVS inside the six macro areas are the chip top's (Hand-off views).
