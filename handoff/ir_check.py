@@ -83,7 +83,8 @@ def main():
                 digest = hashlib.file_digest(handle, "sha256").hexdigest()
         except OSError as error:
             digest = str(error)
-        result(len(judged) == 1 and digest in judged.values(),
+        # An ECO's sign-off also reads its frozen start, so the database must be the one named.
+        result(judged.get(args.database) == digest,
                f"database {args.database} against the one that the sign-off run judged ({', '.join(judged) or 'none listed'})")
     items = {item.get("name"): item.get("text", "")
              for item in report.get("checks", {}).get("ir", {}).get("items", [])}

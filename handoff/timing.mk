@@ -71,7 +71,7 @@ handoff-timing-check: handoff-timing $(TIMING_NETLIST)
 	    $(TIMING_STA) handoff/sdc_check.tcl > $(TIMING_WORK)/check/$$view.log 2>&1; \
 	  python3 handoff/timing_check.py sdc --sdc $(HANDOFF_OUT)/varazze_awg_$$view.sdc \
 	    --source $(TIMING_CONSTRAINTS)/$$mode.sdc --mode $$mode --corner $$corner --signoff $(HANDOFF_SIGNOFF) \
-	    --log $(TIMING_WORK)/check/$$view.log --written-ports $(TIMING_WORK)/$$view/ports.tsv \
+	    --database $(handoff_database) --log $(TIMING_WORK)/check/$$view.log --written-ports $(TIMING_WORK)/$$view/ports.tsv \
 	    --check-ports $(TIMING_WORK)/check/$$view.ports || status=1; \
 	done; done; \
 	for corner in $(TIMING_CORNERS); do \
@@ -107,7 +107,7 @@ handoff-timing-cases: handoff-timing $(TIMING_NETLIST)
 	  TIMING_SDC=$(TIMING_CASES)/bad_func_SS.sdc TIMING_PORTS=$(TIMING_CASES)/bad_func_SS.ports \
 	  $(TIMING_STA) handoff/sdc_check.tcl > $(TIMING_CASES)/bad_func_SS.log 2>&1; \
 	! python3 handoff/timing_check.py sdc --sdc $(TIMING_CASES)/bad_func_SS.sdc --source $(TIMING_CONSTRAINTS)/func.sdc \
-	  --mode func --corner SS --signoff $(HANDOFF_SIGNOFF) --log $(TIMING_CASES)/bad_func_SS.log \
+	  --mode func --corner SS --signoff $(HANDOFF_SIGNOFF) --database $(handoff_database) --log $(TIMING_CASES)/bad_func_SS.log \
 	  --written-ports $(TIMING_WORK)/func_SS/ports.tsv --check-ports $(TIMING_CASES)/bad_func_SS.ports \
 	  > $(TIMING_CASES)/sdc.log 2>&1 || status=1; \
 	python3 tests/cases/handoff_timing_bad.py liberty $(HANDOFF_OUT)/varazze_awg_func_SS.lib $(TIMING_CASES)/bad_func_SS.lib; \

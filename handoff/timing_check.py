@@ -170,11 +170,15 @@ def check_sdc(arguments):
     report = Path(arguments.signoff) / "report.json"
     try:
         inputs = json.loads(report.read_text())["inputs"]
-        databases = [value for key, value in inputs.items() if key.endswith(".odb")]
+        # An ECO's sign-off also reads its frozen start, so the timed database is named
+        # where there is more than one.
+        databases = {key: value for key, value in inputs.items() if key.endswith(".odb")}
+        if arguments.database:
+            databases = {key: value for key, value in databases.items() if key == arguments.database}
         match = re.search(r"sha256 ([0-9a-f]{64})", lines[0])
         if len(databases) != 1 or not match:
             fail(f"{name}: no database hash to compare with {report}")
-        elif databases[0] != match.group(1):
+        elif next(iter(databases.values())) != match.group(1):
             fail(f"{name}: the database is not the one that the sign-off run timed")
         key = f"constraints/{source.name}"
         if inputs.get(key) != sha256(source):
@@ -415,6 +419,7 @@ def main():
     for option in ("--sdc", "--source", "--mode", "--corner", "--signoff", "--log", "--written-ports",
                    "--check-ports"):
         sdc.add_argument(option, required=True)
+    sdc.add_argument("--database", default="", help="the sign-off input that the views came from")
     liberty = commands_parser.add_parser("liberty")
     for option in ("--liberty", "--early", "--corner", "--flat", "--model", "--boundary", "--flat-log", "--model-log"):
         liberty.add_argument(option, required=True)

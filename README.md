@@ -7,19 +7,21 @@ A loopback estimator on `adc_clk` (500 MHz) measures the four pilots with a Goer
 
 ![routed varazze_awg](runs/final_small.png)
 
-The picture is the routed design of run r10 (release 1.1) on the RTL-freeze outline, supply nets and fill hidden (segment memories at the north-west and north,
+The picture is the routed design of release 1.2 (run r11, the ECO database) on the RTL-freeze outline, supply nets and fill hidden (segment memories at the north-west and north,
 plan and sequence memories in the centre column, estimator and capture memories above the PLL keep-out in the south-east corner).
+Release 1.2 differs from release 1.1 only in the metal of eleven nets near the DAC port registers, shown in `runs/r11_closeup_dac1_i.png`.
 
 ## Targets and results
 
-The results are those of release 1.1, run r10 (`make signoff` on commit `4d89f06`).
+The results are those of release 1.2, run r11 (the ECO of release 1.2 on release 1.1's database, signed off with `signoff/varazze_awg_eco1.toml`).
+Where release 1.1 (run r10) gave another figure, it is given in parentheses.
 
-| Target | Required | Release 1.1 (run r10) | Measured by |
+| Target | Required | Release 1.2 (run r11) | Measured by |
 |---|---|---|---|
 | Throughput | 1 sample per band per `dac_clk` cycle (1000 per kcycle) | 1000 samples per kcycle, every sample equal to the model | bench `workload` in the sign-off run |
 | Tracking latency | 30 `adc_clk` + 16 `dac_clk` cycles (76 ns) | 57.25 ns (at most 57.25 ns over ten window-grid phases) | bench `estimator` in the sign-off run |
 | Setup, all modes, SS, TT and FF | 0 ps | +18.4 ps worst (func and capture, SS) | sign-off run (extracted) |
-| Hold, all modes, SS, TT and FF | 0 ps | +6.8 ps worst (shift, FF) | sign-off run (extracted) |
+| Hold, all modes, SS, TT and FF | 0 ps | +6.95 ps worst (shift, FF) (+6.76 ps) | sign-off run (extracted) |
 | Skew per fast domain, func, shift and capture, SS and FF | 80 ps | at most 38.9 ps (`dac_clk`) and 46.9 ps (`adc_clk`) | `make clock-check`, extracted |
 | Insertion per fast domain, controller included | 350 ps | `dac_clk` at most 294.6 ps; `adc_clk` 296.5 ps in func and capture, 336.6 ps in shift (SS) | `make clock-check`, extracted |
 | DAC output register group | balanced | 50 registers within 13.6 ps | `make clock-check` |
@@ -34,9 +36,12 @@ The results are those of release 1.1, run r10 (`make signoff` on commit `4d89f06
 | Scan shift | every chain shifts its pattern, also after a capture and after a joint entry | pass: 10 x 514, 4 x 474, 1 x 475 and 1 x 637 flops in three shifts; on both entries no domain clock edge found the shift enable at 1 | `tests/scan` |
 | Clock controller pulses | two full-width pulses per capture, no short pulse, no functional edge while shifting | pass, with every fault turned down | `tests/occ` |
 | Four-state reset | no control output unknown after reset | pass | `tests/fourstate` |
-| Gate simulation | every bench run on both netlists | 22 of 22 | sign-off run |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off run |
+| Gate simulation | every bench run on both netlists | 24 of 24 (22 of 22) | sign-off run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches (99.4%, 98.7%) | sign-off run |
 | Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | sign-off run |
+| ECO: cells added, removed, moved, resized | 0 each | 0 each | sign-off run, frozen check |
+| ECO: nets routed again | at most the patch plan's bound (11) | 11 | sign-off run, frozen check; `eco/changed_nets.py` |
+| ECO: base layers of the start | release 1.1's digest | equal | `make eco1-digest` |
 
 ## Status
 
