@@ -133,3 +133,46 @@ with ``4 in use`` (953 free), skew at most 38.9 ps (``dac_clk``) and 46.9 ps (``
 the DAC output group within 13.6 ps, worst leaf 44.5 ps and worst tree net 87.7 ps, the scan shift through all 16 chains (``CHECK PASS``),
 and the four-state run on the patched RTL. The four-state bench of the copy expects 0x800 on the DAC words with playback stopped
 (``eco/fourstate.patch``); the released bench, run on the patched copy first, failed with ``DAC outputs 800 800 0 800 800 0 with playback stopped, expected all 0``.
+
+Sign-off
+--------
+
+``signoff run signoff/varazze_awg_eco1.toml`` (``make eco1-signoff``, ``-j 8``) passed every check but ``record``, since ``runs/signoff.csv``
+held no row for the new configuration. The same run with ``--record`` wrote its 17 figures and printed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  faults       2 of 2 items passed
+   SIGNOFF PASS varazze_awg_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``equiv`` matched the ECO netlist to the netlist synthesized from the patched copy register by register: the patched register is named
+``dac_i_q[11]$_SDFF_PP1_`` there and keeps its released name ``$_SDFF_PP0_`` in the ECO database. The mutant draw did not land on the inversion
+(one mutant fell in ``band_output.v``, on bit 2, and was caught); the two faults of the configuration plant the inversion backwards
+(``patch -R`` of ``eco/rtl.patch``) and the reset at 0x000, and the bench caught both. The recorded figures differ from release 1.1's in hold
+(0.006954 against 0.006762 ns), wire (481,791 against 481,710 um), synthesized cells (96,250 against 95,796, from the patched RTL) and power
+(48.8197 against 48.8187 mW).
+
+Hand-off views
+--------------
+
+``make eco1-handoff`` wrote the views from the ECO database into ``build/handoff_eco1/``. Its first pass failed the SDC checks
+(``FAIL sdc func SS: no database hash to compare with build/signoff/eco1/report.json``) and the IR check
+(``FAIL  database build/eco1/6_final.odb against the one that the sign-off run judged (build/eco1/6_final.odb, build/flow/6_final.odb)``):
+both expected the sign-off run to have read one database, and the ECO's run also reads its frozen start. The checks now take the database
+that the views came from by name (``c036ec4``). ``make handoff-timing-check`` and ``make handoff-scan-power-check`` on the same views then passed
+(``timing views: every check passed``, every bad case turned down), as had the physical checks in the first pass.
+The SPEF views equal the sign-off run's extraction apart from the date line, every mode's SDC gives the sign-off slack, the Liberty models are
+at most 0.232 ps optimistic (hold at the DAC outputs, SS), and power is 48.820 mW. ``make eco1-lef-check`` printed
+``LEF of release 1.2 equals release 1.1's but for its first line``.
+
+Not run here
+------------
+
+Run r11 was not one ``make signoff``: release 1.1's stages came from run r10's build folder, and the ECO's parts were run one by one after
+``make signoff`` stopped on a race between two of its side-by-side parts (``mv: cannot stat '.../9_clock.stamp.new'``, both walking the flow's stamps).
+The parts now build nothing (``42663aa``). The one-command run is run r12.

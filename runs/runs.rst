@@ -234,3 +234,12 @@ over every mode and corner.
      - clean (80 of 400 windows)
      - 12,592
      - release 1.1: every part of ``make signoff`` passed; SIGNOFF PASS, with ``--release`` too; figures equal to run r9's (`r10-release.rst`)
+   * - r11
+     - the offset-binary ECO (``eco/offset_binary.tcl``) on run r10's database, and its sign-off with ``signoff/varazze_awg_eco1.toml``
+     - +18.4 (sign-off, all modes)
+     - 0
+     - +6.95 (sign-off, all modes)
+     - 0 (11 nets routed again)
+     - clean (80 of 400 windows)
+     - 12,592
+     - release 1.2's ECO: 4 spare inverters, no cell added, removed, moved or resized, SIGNOFF PASS with ``--record``; hand-off checks needed the database named (`r11-eco1.rst`)
