@@ -150,6 +150,9 @@ held no row for the new configuration. The same run with ``--record`` wrote its 
    PASS  faults       2 of 2 items passed
    SIGNOFF PASS varazze_awg_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+Once the rows were committed, ``signoff run signoff/varazze_awg_eco1.toml --release -j 8`` on the same build printed
+``SIGNOFF PASS varazze_awg_eco1: 31 passed; not applicable: antenna, rebuilt, levels``, with ``"release": true`` and nothing in ``not_run``.
+
 ``equiv`` matched the ECO netlist to the netlist synthesized from the patched copy register by register: the patched register is named
 ``dac_i_q[11]$_SDFF_PP1_`` there and keeps its released name ``$_SDFF_PP0_`` in the ECO database. The mutant draw did not land on the inversion
 (one mutant fell in ``band_output.v``, on bit 2, and was caught); the two faults of the configuration plant the inversion backwards
