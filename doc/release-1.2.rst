@@ -16,21 +16,23 @@ against the netlist synthesized from that copy.
 Sign-off
 --------
 
-Run r11 made the ECO and its sign-off on a build whose release 1.1 stages were those of run r10 (the same build folder, whose base layers matched
-the digest). ``signoff run signoff/varazze_awg_eco1.toml`` on it passed every check but ``record``, which had no row for the new configuration yet:
+Release 1.2 is the commit that carries these notes. Its flow, ECO and check scripts are those of ``c036ec4``, and the commits after it change documents only.
+Run r12 is ``make signoff THREADS=8`` in a clean checkout with an empty build folder (run record r12): it rebuilt release 1.1's database at six flow threads,
+whose DEF equals run r10's apart from comment lines and whose base layers gave release 1.1's digest, signed it off, made the ECO and signed it off:
 
 .. code-block:: text
 
-   PASS  frozen       10 of 10 items passed
-   PASS  goals        7 of 7 items passed
-   PASS  faults       2 of 2 items passed
-   ERROR record       0 of 1 items passed
-           error run: runs/signoff.csv has no row for varazze_awg_eco1: run once with --record, and commit it
-   SIGNOFF FAIL varazze_awg_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+   base digest: /work/rel12/build/flow/6_final.odb matches release 1.1
+   SIGNOFF PASS varazze_awg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS varazze_awg_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   make signoff: every part passed
 
-The same run with ``--record`` wrote the configuration's rows into ``runs/signoff.csv`` (below). Release 1.1's own configuration passed
-in the same build (``SIGNOFF PASS varazze_awg: 29 passed``), and the project's own checks, the worst paths and the hand-off views of the ECO
-database passed (run record r11).
+It took 2 h 46 min. ``signoff run signoff/varazze_awg_eco1.toml --release`` on its build printed the same line, with release true and nothing in ``not_run``.
+
+Run r11 made the same ECO on run r10's build folder first, with the same patch plan and the same result (the two ECO databases' DEF files are equal
+apart from comment lines). Its sign-off recorded the ECO configuration's figures in ``runs/signoff.csv`` (``--record``), and
+``signoff run signoff/varazze_awg_eco1.toml --release`` on its build printed ``SIGNOFF PASS varazze_awg_eco1: 31 passed``, with release true
+and nothing in ``not_run`` (run record r11). The project's own checks, the worst paths and the hand-off views of the ECO database passed in run r12; in run r11 the hand-off checks passed once they named the database that the views came from.
 
 ECO targets
 -----------
@@ -40,7 +42,7 @@ ECO targets
 
    * - Target
      - Bound
-     - Run r11
+     - Runs r11 and r12
    * - cells added, removed, moved, resized
      - 0 each
      - 0 each (frozen check)
@@ -65,7 +67,7 @@ Figures
 
    * - Figure
      - Release 1.1 (run r10)
-     - Release 1.2 (run r11)
+     - Release 1.2 (runs r11 and r12)
    * - setup, worst over func, shift and capture at SS, TT and FF
      - +18.4 ps
      - +18.4 ps

@@ -946,3 +946,11 @@ The design departs from the plan, or was checked less than fully, in the points 
   The next CI run passed, and nothing in the project was changed for it.
 * The LEF gives the bump feed points as properties, which tools ignore, and its route check places the block alone, without the PLL or the chip's bumps.
   The test protocol's machine-readable form is the project's own JSON, and no ATPG tool has read it.
+* Release 1.2: a build of release 1.1 at eight flow threads gave run r10's layout exactly, routing included, so the base-digest check could not be
+  seen to turn down a start built at another thread count. It turns down a start with one filler moved one site. No other thread count or tool version was tried.
+* Release 1.2: the sign-off command's mutant draw over the patched RTL did not land on the inversion. The ECO configuration's two faults
+  (the inversion dropped, the reset left at 0x000) plant it, and the bench catches both.
+* Release 1.2: the ECO's detailed route reads every net and walks the whole die in each iteration (about 7 minutes and 16.7 GB each). It changed no net
+  outside the patch plan in runs r11 and r12, and the frozen check's bound on rerouted nets would fail if it did.
+* Release 1.2: the flow's stamps hash the build folder's absolute path, so a build folder copied to another checkout runs every stage again
+  (seen in run r11's preparation).

@@ -243,3 +243,12 @@ over every mode and corner.
      - clean (80 of 400 windows)
      - 12,592
      - release 1.2's ECO: 4 spare inverters, no cell added, removed, moved or resized, SIGNOFF PASS with ``--record``; hand-off checks needed the database named (`r11-eco1.rst`)
+   * - r12
+     - ``make signoff THREADS=8`` in a clean checkout (scripts of ``c036ec4``), from the RTL, with the ECO
+     - +18.4 (sign-off, all modes)
+     - 0
+     - +6.95 (sign-off, all modes)
+     - 0 (11 nets routed again)
+     - clean (80 of 400 windows)
+     - 12,592
+     - release 1.2: every part of ``make signoff`` passed; release 1.1's layout equal to run r10's, the ECO's to run r11's; SIGNOFF PASS for both configurations, ``--release`` too (`r12-release.rst`)

@@ -13,10 +13,10 @@ Release 1.2 differs from release 1.1 only in the metal of eleven nets near the D
 
 ## Targets and results
 
-The results are those of release 1.2, run r11 (the ECO of release 1.2 on release 1.1's database, signed off with `signoff/varazze_awg_eco1.toml`).
+The results are those of release 1.2, runs r11 and r12 (the ECO of release 1.2 on release 1.1's database, signed off with `signoff/varazze_awg_eco1.toml`), which gave the same figures.
 Where release 1.1 (run r10) gave another figure, it is given in parentheses.
 
-| Target | Required | Release 1.2 (run r11) | Measured by |
+| Target | Required | Release 1.2 (runs r11 and r12) | Measured by |
 |---|---|---|---|
 | Throughput | 1 sample per band per `dac_clk` cycle (1000 per kcycle) | 1000 samples per kcycle, every sample equal to the model | bench `workload` in the sign-off run |
 | Tracking latency | 30 `adc_clk` + 16 `dac_clk` cycles (76 ns) | 57.25 ns (at most 57.25 ns over ten window-grid phases) | bench `estimator` in the sign-off run |
@@ -45,8 +45,15 @@ Where release 1.1 (run r10) gave another figure, it is given in parentheses.
 
 ## Status
 
-Release 1.2 makes the four DAC words offset binary by a metal-only ECO on release 1.1's database (`eco/`, `make eco1`, signed off with `signoff/varazze_awg_eco1.toml`).
-Its sign-off by `make signoff` is in progress, and its status will be given here.
+**Release 1.2** sends the four DAC words in offset binary, with mid-scale (0x800) in reset, by a metal-only ECO on release 1.1's database
+(`eco/`, release notes 1.2). Its flow, ECO and check scripts are those of commit `c036ec4`; the commits after it change documents only.
+Run r12, `make signoff THREADS=8` in a clean checkout, rebuilt release 1.1's layout (equal to run r10's, and to its base-layer digest),
+signed it off, ran the ECO and signed it off with `signoff/varazze_awg_eco1.toml` (`SIGNOFF PASS varazze_awg_eco1: 31 passed`),
+then ran the own checks, the worst paths and the hand-off views from the ECO database, and ended with `make signoff: every part passed`
+after 2 h 46 min (runs/r12-release.rst). `signoff run signoff/varazze_awg_eco1.toml --release` printed SIGNOFF PASS with release true on the builds of runs r11 and r12.
+The ECO touches four spare inverters and eleven nets, and adds, removes, moves or resizes no cell (runs/r11-eco1.rst).
+Open: a start built at another thread count could not be shown to fail the digest check, because eight threads gave release 1.1's layout exactly
+(release notes 1.2, Known weaknesses).
 
 **Release 1.1** is commit `4d89f06`, signed off as run r10 (`make signoff THREADS=12 FLOW_THREADS=6` in a clean checkout, SIGNOFF PASS with `--release`).
 What it closed and the three clock figures that moved the wrong way are in the release notes 1.1. The weaknesses that stay open are listed in the specification, section Known weaknesses.
@@ -70,6 +77,8 @@ the function checks (`signoff run signoff/varazze_awg.toml --only lock,design,be
 the clock-controller and four-state simulations, the flow through global placement (`make gpl`),
 `signoff run --early` on the placed database, the floorplan, scan and macro checks with their bad cases
 (`make flow-check flow-check-cases macro-check-cases`), and the scan shift simulation on that database.
+For release 1.2 it also writes the patched copy (`make eco1-source`), runs the function checks of `signoff/varazze_awg_eco1.toml` and the
+four-state simulation on that copy, and checks the committed base digests (`make eco1-digest-cases`).
 
 ## Building
 
@@ -108,5 +117,5 @@ in the release notes 1.1 (Hand-off views).
 - `doc/test_protocol.rst`, the test protocol: the scan chains and the test procedure
 - `doc/design_review.rst`, the design review: faults found in the plan and in later changes, their fixes and the tests that cover them
 - `doc/integration.rst`, the integration notes: the chip top's side of the block
-- `doc/release-1.1.rst`, `doc/release-1.0.rst`: the release notes 1.1 and 1.0
+- `doc/release-1.2.rst`, `doc/release-1.1.rst`, `doc/release-1.0.rst`: the release notes 1.2, 1.1 and 1.0
 - `runs/runs.rst`: the run table, with a record in `runs/` of each run that decided something
