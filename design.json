@@ -107,7 +107,8 @@
       "+test=reset_dac",
       "+test=reset_adc",
       "+test=scan",
-      "+test=scan_ordered"
+      "+test=scan_ordered",
+      "+test=format"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,7 +64,10 @@ source [file dirname [info script]]/settings.tcl
 read_constraints
 
 # pll keep-out
-set keepout_side [expr {$margin + round(($die_height / 3 - $margin) / $row_height) * $row_height}]
+# A third of the die height, rounded up to whole rows above the margin, so
+# that the rows, rails and straps that end at its faces stay outside the
+# square that the requirements keep out.
+set keepout_side [expr {$margin + ceil(($die_height / 3 - $margin) / $row_height - 1e-6) * $row_height}]
 set keepout_left [expr {$die_width - $keepout_side}]
 set keepout_box [list [dbu $keepout_left] 0 [dbu $die_width] [dbu $keepout_side]]
 odb::dbBlockage_create $block {*}$keepout_box

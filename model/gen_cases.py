@@ -428,6 +428,58 @@ def gen_loop_playback(rng, name):
     write_hex(name + "_expect.hex", stream_lines(rows, loop=loop))
 
 
+# offset-binary words at full scale and in saturation
+
+# FIR outputs y (I, Q); the band's sample is y / 16 after the rotation
+FORMAT_TARGETS = [
+    (32767, 0), (0, 32767), (-32768, 0), (0, -32768), (32767, -32768), (-32768, 32767),
+    (0, 0), (16, 0), (-16, 0), (0, 16), (0, -16), (16, -16), (-16, 16), (0, 0),
+    (31000, -31000), (-31000, 31000), (31400, 31400), (-31400, -31400), (31800, -31800), (-31800, 31800),
+    (32200, 32200), (-32200, -32200), (32600, -32600), (-32600, 32600), (30600, 30600), (-30600, -30600),
+    (31200, 31600), (-31600, -31200), (32000, -31000), (-32000, 31000), (32400, 32400), (-32400, -32400),
+]
+
+
+def gen_format(rng):
+    """One entry of full-scale, near full-scale and near-zero samples; band 1 has a FIR gain of 1.5."""
+    memories = Memories()
+    program = Program()
+    gains = [16384, 24576]
+    for band in range(2):
+        samples = [(vm.round_half_up(i * 16384 / gains[band]), vm.round_half_up(q * 16384 / gains[band])) for i, q in FORMAT_TARGETS]
+        samples = [(vm.sat(i, 16), vm.sat(q, 16)) for i, q in samples]
+        while len(samples) < 64:
+            samples.append((random_sample(rng), random_sample(rng)))
+        rng.shuffle(samples)
+        for word in range(16):
+            memories.segment[band][16 + word] = vm.seg_word(samples[4 * word:4 * word + 4])
+            program.segment(band, 16 + word, memories.segment[band][16 + word])
+    memories.plan[9] = vm.plan_word(vm.plan_band(0, [0, gains[0], 0, 0]), vm.plan_band(0, [0, gains[1], 0, 0]))
+    program.plan(9, memories.plan[9])
+    memories.seq[12] = vm.seq_entry(16, 15, 3, 9)
+    program.entry(12, memories.seq[12])
+    program.op(OP_ARM)
+    program.write(REG_BASE + 0x40, seq_ctrl(1, 0, 12, 12))
+    program.op(OP_WAIT_END)
+    program.read(REG_BASE + 0x40, seq_ctrl(0, 0, 12, 12))
+    states = [vm.BandState(), vm.BandState()]
+    rows, _ = run_playback(memories, states, [12])
+    write_hex("format_program.hex", program.finish())
+    write_hex("format_expect.hex", stream_lines(rows))
+
+    # the model's words for band samples and pilot sums around both ends of the range
+    check = []
+    values = [-4096, -2300, -2049, -2048, -2047, -1, 0, 1, 2046, 2047, 2048, 2300, 4095]
+    pilots = [-130, -65, -1, 0, 1, 65, 130]
+    for value in values:
+        for pilot in pilots:
+            data = (value, -value)
+            words = vm.output_word(data, [(pilot, pilot)])
+            check.append("%04x%04x%04x%04x%04x%04x" % (data[0] & 0xFFFF, data[1] & 0xFFFF, pilot & 0xFFFF, pilot & 0xFFFF,
+                                                     words[0], words[1]))
+    write_hex("format_check.hex", check)
+
+
 # estimator
 
 def bin_coef(bin_index, length):
@@ -635,6 +687,7 @@ def main():
     gen_estimator_offsets(rng)
     gen_estimator_tracking(rng)
     gen_track_config()
+    gen_format(random.Random(12))
 
 
 if __name__ == "__main__":

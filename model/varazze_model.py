@@ -204,11 +204,16 @@ def band_outputs(stream, states, head=8, tail=8):
     return rows
 
 
+# DAC words are offset binary: the two's complement word with bit 11 inverted
+def offset_binary(value):
+    return (value & 0xFFF) ^ 0x800
+
+
 def output_word(data, pilots):
     d_i, d_q = data
     p_i = sum(p[0] for p in pilots)
     p_q = sum(p[1] for p in pilots)
-    return sat(d_i + p_i, 12), sat(d_q + p_q, 12)
+    return offset_binary(sat(d_i + p_i, 12)), offset_binary(sat(d_q + p_q, 12))
 
 
 # estimator

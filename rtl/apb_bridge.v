@@ -65,18 +65,14 @@ module apb_bridge (
   wire dac_in_reset;
   wire adc_in_reset;
 
-  // port registers
-  always @(posedge clk) begin
-    if (rst) begin
-      psel_q <= 1'b0;
-      penable_q <= 1'b0;
-    end else begin
-      psel_q <= psel;
-      penable_q <= penable;
-    end
-  end
+  // port registers, never reset, so that an access phase held across a reset
+  // is known as the same transfer after it
+  reg rst_q;
 
   always @(posedge clk) begin
+    rst_q <= rst;
+    psel_q <= psel;
+    penable_q <= penable;
     pwrite_q <= pwrite;
     paddr_q <= paddr[13:2];
     pwdata_q <= pwdata;
@@ -137,13 +133,17 @@ module apb_bridge (
   wire [31:0] target_rdata = target_adc ? adc_rdata : dac_rdata;
   wire        target_err   = target_adc ? adc_err : dac_err;
 
-  // an access phase whose setup phase fell in reset is still taken once
+  // An access phase whose setup phase fell in reset is still taken once.
+  // taken_q is not reset: it is set only out of reset and cleared when the
+  // access phase ends, so a transfer taken before a reset is not taken again.
   wire start = (state == IDLE) & psel_q & (~penable_q | ~taken_q);
 
+  // a transfer taken before the reset and still held in the first cycle after
+  // it ends with an error and is not performed again
+  wire cut = (state == IDLE) & rst_q & psel_q & penable_q & taken_q;
+
   always @(posedge clk) begin
-    if (rst)
-      taken_q <= 1'b0;
-    else if (start)
+    if (start && !rst)
       taken_q <= 1'b1;
     else if (!psel_q || !penable_q)
       taken_q <= 1'b0;
@@ -168,7 +168,10 @@ module apb_bridge (
 
       case (state)
         IDLE: begin
-          if (start) begin
+          if (cut) begin
+            pready_q <= 1'b1;
+            pslverr_q <= 1'b1;
+          end else if (start) begin
             target_adc <= adc_hit;
             if (local_end) begin
               pready_q <= 1'b1;

@@ -39,21 +39,37 @@ puts "checking $database"
 
 # keep-out
 # A square in the south-east corner of the die with a side of a third of its
-# height, within a row of rounding.
-set side [expr {[$die dy] / 3}]
-set keepout [list [expr {[$die xMax] - $side}] [$die yMin] [$die xMax] [expr {[$die yMin] + $side}]]
+# height (Requirements, Floorplan). The placement blockage must cover the
+# whole square and may exceed it by less than a row, since the flow rounds
+# the side up to whole rows. Cells, rows, straps and routing blockages are
+# then checked against the blockage; without a covering blockage, against the
+# square itself.
+set side [expr {[$die dy] / 3.0}]
+set required [list [expr {[$die xMax] - $side}] [$die yMin] [$die xMax] [expr {[$die yMin] + $side}]]
+set keepout [lmap value $required {expr {round($value)}}]
 set row_height [ord::microns_to_dbu 0.27]
 set blocked 0
+set found {}
 foreach blockage [$block getBlockages] {
   set blockage_box [box [$blockage getBBox]]
-  if {abs([lindex $blockage_box 0] - [lindex $keepout 0]) <= $row_height \
-      && abs([lindex $blockage_box 3] - [lindex $keepout 3]) <= $row_height \
-      && [lindex $blockage_box 2] >= [$core xMax] && [lindex $blockage_box 1] <= [$core yMin]} {
-    set keepout $blockage_box
-    set blocked 1
+  if {[lindex $blockage_box 2] >= [$core xMax] && [lindex $blockage_box 1] <= [$core yMin]
+      && abs([lindex $blockage_box 0] - [lindex $required 0]) <= 2 * $row_height
+      && abs([lindex $blockage_box 3] - [lindex $required 3]) <= 2 * $row_height} {
+    set found $blockage_box
+    if {[lindex $blockage_box 0] <= [lindex $required 0] && [lindex $blockage_box 3] >= [lindex $required 3]
+        && [lindex $required 0] - [lindex $blockage_box 0] < $row_height
+        && [lindex $blockage_box 3] - [lindex $required 3] < $row_height} {
+      set keepout $blockage_box
+      set blocked 1
+    }
   }
 }
-result $blocked [format "placement blockage over the keep-out, %.2f um side" [um [expr {[lindex $keepout 2] - [lindex $keepout 0]}]]]
+if {$found eq {}} {
+  result 0 [format "placement blockage over the keep-out, %.3f um side: none found" [um $side]]
+} else {
+  result $blocked [format "placement blockage covers the keep-out: %.3f um side, west face x = %.3f um, north face y = %.3f um (square %.3f um, west face %.3f um)" \
+    [um [expr {[lindex $found 2] - [lindex $found 0]}]] [um [lindex $found 0]] [um [lindex $found 3]] [um $side] [um [lindex $required 0]]]
+}
 set keepout_left [lindex $keepout 0]
 set keepout_top [lindex $keepout 3]
 

@@ -142,6 +142,22 @@ module varazze_awg_tb;
     end
   end
 
+  // test inputs are read beside this file, because the bench runs from the project's root
+  // even when it is a patched copy
+
+  function automatic string source_folder();
+    string path;
+    int slash;
+    path = `__FILE__;
+    slash = -1;
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == "/")
+        slash = i;
+    return slash < 0 ? "" : path.substr(0, slash);
+  endfunction
+
+  string cases_folder = {source_folder(), "../tests/cases/"};
+
   // reporting
 
   int errors = 0;
@@ -179,6 +195,8 @@ module varazze_awg_tb;
   logic [11:0] ring_i [2][RING];
   logic [11:0] ring_q [2][RING];
   logic ring_mark [2][RING];
+  logic [11:0] port_i [2];
+  logic [11:0] port_q [2];
   int out_i [2];
   int out_q [2];
   logic out_mark [2];
@@ -193,6 +211,19 @@ module varazze_awg_tb;
     if (value < -2048)
       return -2048;
     return value;
+  endfunction
+
+  // offset-binary DAC words
+  // a port word is the saturated two's complement sum with bit 11 inverted
+
+  function automatic logic [11:0] dac_word(input int value);
+    logic [11:0] word;
+    word = 12'(sat12(value));
+    return {~word[11], word[10:0]};
+  endfunction
+
+  function automatic int dac_value(input logic [11:0] word);
+    return sext12({~word[11], word[10:0]});
   endfunction
 
   // pilot prediction, from the model's table
@@ -333,21 +364,56 @@ module varazze_awg_tb;
   bit counting = 0;
   real playback_end_ns = 0.0;
 
+  // expected words of the format run, by pass, band, rail and kind
+  localparam int WORD_TOP = 0;
+  localparam int WORD_BOTTOM = 1;
+  localparam int WORD_MID = 2;
+  localparam int WORD_BELOW_MID = 3;
+  localparam int WORD_ABOVE_MID = 4;
+  localparam int PILOT_HIGH = 5;
+  localparam int PILOT_LOW = 6;
+
+  int format_pass = -1;
+  int format_count [2][2][2][7];
+
+  task automatic tally_format(input int band, input logic [63:0] data, input int pilot_i, input int pilot_q);
+    int sample;
+    int pilot;
+    logic [11:0] word;
+    for (int rail = 0; rail < 2; rail++) begin
+      sample = data_field(data, band, rail);
+      pilot = rail == 0 ? pilot_i : pilot_q;
+      word = dac_word(sample + pilot);
+      case (word)
+        12'hFFF: format_count[format_pass][band][rail][WORD_TOP]++;
+        12'h000: format_count[format_pass][band][rail][WORD_BOTTOM]++;
+        12'h800: format_count[format_pass][band][rail][WORD_MID]++;
+        12'h7FF: format_count[format_pass][band][rail][WORD_BELOW_MID]++;
+        12'h801: format_count[format_pass][band][rail][WORD_ABOVE_MID]++;
+        default: ;
+      endcase
+      if (sample <= 2047 && sample + pilot > 2047)
+        format_count[format_pass][band][rail][PILOT_HIGH]++;
+      if (sample >= -2048 && sample + pilot < -2048)
+        format_count[format_pass][band][rail][PILOT_LOW]++;
+    end
+  endtask
+
   function automatic bit sample_matches(input int band, input logic [63:0] data, input bit mark, input int pilot_i, input int pilot_q);
-    int want_i;
-    int want_q;
-    want_i = sat12(data_field(data, band, 0) + pilot_i);
-    want_q = sat12(data_field(data, band, 1) + pilot_q);
-    return (out_i[band] == want_i) && (out_q[band] == want_q) && (out_mark[band] == mark);
+    logic [11:0] want_i;
+    logic [11:0] want_q;
+    want_i = dac_word(data_field(data, band, 0) + pilot_i);
+    want_q = dac_word(data_field(data, band, 1) + pilot_q);
+    return (port_i[band] === want_i) && (port_q[band] === want_q) && (out_mark[band] === mark);
   endfunction
 
   task automatic report_mismatch(input int band, input logic [63:0] data, input bit mark, input int pilot_i, input int pilot_q, input string what);
     mismatches++;
     if (mismatches <= 12)
-      fail($sformatf("band %0d %s line %0d cycle %0d: expected i %0d q %0d mark %0d, seen i %0d q %0d mark %0d",
+      fail($sformatf("band %0d %s line %0d cycle %0d: expected i %h q %h mark %0d, seen i %h q %h mark %0d",
                      band, what, check_line, dac_cycle,
-                     sat12(data_field(data, band, 0) + pilot_i), sat12(data_field(data, band, 1) + pilot_q), mark,
-                     out_i[band], out_q[band], out_mark[band]));
+                     dac_word(data_field(data, band, 0) + pilot_i), dac_word(data_field(data, band, 1) + pilot_q), mark,
+                     port_i[band], port_q[band], out_mark[band]));
     else
       errors++;
   endtask
@@ -435,6 +501,8 @@ module varazze_awg_tb;
           matched[band]++;
         else
           report_mismatch(band, line[127:64], flags[0], pilot_i[band], pilot_q[band], "");
+        if (format_pass >= 0)
+          tally_format(band, line[127:64], pilot_i[band], pilot_q[band]);
       end
       played++;
     end
@@ -457,14 +525,26 @@ module varazze_awg_tb;
       check_line++;
   endtask
 
+  // every DAC word at mid-scale and both markers low, checked at each cycle while set
+  bit midscale_watch = 0;
+  int midscale_cycles = 0;
+
   always @(negedge dac_clk) begin
-    out_i[0] = sext12(dac0_i);
-    out_q[0] = sext12(dac0_q);
-    out_i[1] = sext12(dac1_i);
-    out_q[1] = sext12(dac1_q);
+    port_i[0] = dac0_i;
+    port_q[0] = dac0_q;
+    port_i[1] = dac1_i;
+    port_q[1] = dac1_q;
     out_mark[0] = dac0_mark;
     out_mark[1] = dac1_mark;
+    if (midscale_watch) begin
+      midscale_cycles++;
+      if ({dac0_i, dac0_q, dac1_i, dac1_q} !== {4{12'h800}} || {dac0_mark, dac1_mark} !== 2'b00)
+        fail($sformatf("cycle %0d: DAC words %h %h %h %h markers %b%b, not mid-scale 800 with markers 0",
+                       dac_cycle, dac0_i, dac0_q, dac1_i, dac1_q, dac0_mark, dac1_mark));
+    end
     for (int band = 0; band < 2; band++) begin
+      out_i[band] = dac_value(port_i[band]);
+      out_q[band] = dac_value(port_q[band]);
       ring_i[band][dac_cycle % RING] = out_i[band][11:0];
       ring_q[band][dac_cycle % RING] = out_q[band][11:0];
       ring_mark[band][dac_cycle % RING] = out_mark[band];
@@ -742,8 +822,8 @@ module varazze_awg_tb;
     logic [63:0] check [0:63];
     int pi;
     int pq;
-    $readmemh("tests/cases/pilot_freq.hex", words);
-    $readmemh("tests/cases/pilot_check.hex", check);
+    $readmemh({cases_folder, "pilot_freq.hex"}, words);
+    $readmemh({cases_folder, "pilot_check.hex"}, check);
     for (int band = 0; band < 2; band++) begin
       for (int k = 0; k < 2; k++) begin
         default_freq[band][k] = words[2 * band + k];
@@ -758,7 +838,7 @@ module varazze_awg_tb;
     for (int n = 0; n < 64; n++)
       for (int band = 0; band < 2; band++) begin
         pilot_sum(band, n, pi, pq);
-        if (sat12(pi) != data_field(check[n], band, 0) || sat12(pq) != data_field(check[n], band, 1))
+        if (int'(dac_word(pi)) != data_field(check[n], band, 0) || int'(dac_word(pq)) != data_field(check[n], band, 1))
           fail($sformatf("bench pilot arithmetic differs from the model at sample %0d band %0d", n, band));
       end
     corr_steps = 0;
@@ -767,6 +847,27 @@ module varazze_awg_tb;
         pilot_on[band][k] = 0;
         pilot_freq[band][k] = 0;
       end
+  endtask
+
+  // the bench's saturation and offset-binary words against the model's
+  task automatic check_format_model();
+    logic [95:0] check [0:127];
+    logic [15:0] field [6];
+    int lines;
+    for (int n = 0; n < 128; n++)
+      check[n] = '1;
+    $readmemh({cases_folder, "format_check.hex"}, check);
+    lines = 0;
+    for (int n = 0; n < 128 && check[n] !== '1; n++) begin
+      for (int f = 0; f < 6; f++)
+        field[f] = check[n][80 - 16 * f +: 16];
+      if (16'(dac_word(int'(signed'(field[0])) + int'(signed'(field[2])))) !== field[4] ||
+          16'(dac_word(int'(signed'(field[1])) + int'(signed'(field[3])))) !== field[5])
+        fail($sformatf("bench DAC word differs from the model for sample %h %h with pilots %h %h", field[0], field[1], field[2], field[3]));
+      lines++;
+    end
+    if (lines < 80)
+      fail($sformatf("only %0d lines in the model's format check", lines));
   endtask
 
   task automatic find_pilot(input int band, input int k, input longint first, input longint last, input longint from, input int samples);
@@ -975,8 +1076,9 @@ module varazze_awg_tb;
         pilot_tau[band][k] = 0;
       end
     end
-    $readmemh("tests/cases/pilot_table.hex", pilot_table);
+    $readmemh({cases_folder, "pilot_table.hex"}, pilot_table);
     check_pilot_model();
+    check_format_model();
     case (test_name)
       "workload": test_workload();
       "regs": test_regs();
@@ -989,6 +1091,7 @@ module varazze_awg_tb;
       "reset_adc": test_reset_adc();
       "scan": test_scan();
       "scan_ordered": test_scan_ordered();
+      "format": test_format();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_on = 0;

@@ -2,7 +2,7 @@
 
   task automatic start_quiet_estimator();
     logic [31:0] config_line [0:7];
-    $readmemh("tests/cases/track_config.hex", config_line);
+    $readmemh({cases_folder, "track_config.hex"}, config_line);
     for (int k = 0; k < 4; k++)
       write_ok(BIN_COEF + 14'(4 * k), config_line[k]);
     write_ok(TRK_CTRL, 0);
@@ -33,12 +33,12 @@
 
   task automatic test_workload();
     reset_all();
-    load_expect("tests/cases/workload_expect.hex");
+    load_expect({cases_folder, "workload_expect.hex"});
     next_segment = 0;
     setup_pilots(default_freq);
     start_quiet_estimator();
     counting = 1;
-    run_program("tests/cases/workload_program.hex");
+    run_program({cases_folder, "workload_program.hex"});
     if (segments_done != 1)
       fail("workload playback did not complete");
     report_throughput();
@@ -48,10 +48,10 @@
 
   task automatic test_entries();
     reset_all();
-    load_expect("tests/cases/entries_expect.hex");
+    load_expect({cases_folder, "entries_expect.hex"});
     next_segment = 0;
     setup_pilots(default_freq);
-    run_program("tests/cases/entries_program.hex");
+    run_program({cases_folder, "entries_program.hex"});
     if (segments_done != segment_count)
       fail($sformatf("%0d of %0d playbacks completed", segments_done, segment_count));
   endtask
@@ -354,9 +354,9 @@
 
     write_ok(EST_CTRL, 0);
     write_ok(CAP_STATUS, 3);
-    $readmemh({"tests/cases/", name, "_config.hex"}, config_line);
-    $readmemh({"tests/cases/", name, "_stim.hex"}, pattern_mem);
-    $readmemh({"tests/cases/", name, "_result.hex"}, results);
+    $readmemh({cases_folder, name, "_config.hex"}, config_line);
+    $readmemh({cases_folder, name, "_stim.hex"}, pattern_mem);
+    $readmemh({cases_folder, name, "_result.hex"}, results);
     pattern_length = length;
     pattern_index = 0;
     align_at = -1;
@@ -562,12 +562,12 @@
     int rotation;
     int sched;
 
-    $readmemh("tests/cases/est_track_stim.hex", pattern_mem);
-    $readmemh("tests/cases/est_track_expect.hex", track_expect);
-    $readmemh("tests/cases/est_track_config.hex", config_line);
+    $readmemh({cases_folder, "est_track_stim.hex"}, pattern_mem);
+    $readmemh({cases_folder, "est_track_expect.hex"}, track_expect);
+    $readmemh({cases_folder, "est_track_config.hex"}, config_line);
     for (int i = 0; i < 128; i++)
       track_sched[i] = '1;
-    $readmemh("tests/cases/est_track_sched.hex", track_sched);
+    $readmemh({cases_folder, "est_track_sched.hex"}, track_sched);
     updates = int'(config_line[1]);
 
     write_ok(EST_CTRL, 0);
@@ -637,9 +637,9 @@
     int memory;
     int offset;
     if (configure) begin
-      $readmemh("tests/cases/est_n256_config.hex", known_config);
-      $readmemh("tests/cases/est_n256_stim.hex", pattern_mem);
-      $readmemh("tests/cases/est_n256_result.hex", known_results);
+      $readmemh({cases_folder, "est_n256_config.hex"}, known_config);
+      $readmemh({cases_folder, "est_n256_stim.hex"}, pattern_mem);
+      $readmemh({cases_folder, "est_n256_result.hex"}, known_results);
       pattern_length = 256;
       pattern_index = 0;
       align_at = -1;
@@ -764,7 +764,7 @@
   task automatic closed_loop_start(input logic [31:0] gain);
     logic [31:0] data;
     reset_all();
-    $readmemh("tests/cases/track_config.hex", track_line);
+    $readmemh({cases_folder, "track_config.hex"}, track_line);
     for (int k = 0; k < 4; k++) begin
       write_ok(PILOT_FREQ + 14'(4 * k), track_line[k][63:32]);
       write_ok(BIN_COEF + 14'(4 * k), track_line[k][31:0]);
@@ -994,11 +994,11 @@
 
   // the looping playback that runs through resets of the other domains
   task automatic start_loop_playback(input bit load);
-    load_expect("tests/cases/loop_expect.hex");
+    load_expect({cases_folder, "loop_expect.hex"});
     next_segment = 0;
     setup_pilots(default_freq);
     if (load)
-      run_program("tests/cases/loop_program.hex");
+      run_program({cases_folder, "loop_program.hex"});
     else begin
       arm(0);
       write_ok(SEQ_CTRL, 32'h0007_0703);
@@ -1156,18 +1156,30 @@
     start_quiet_estimator();
     write_ok(SEQ + 14'd244, 32'h0765_4321);
 
+    // the playback is checked up to the second dac_clk edge after the fall, and every DAC word
+    // is 0x800 from the third edge on, through the reset and until the pilots are enabled again
     for (int w = 0; w < 2; w++) begin
       read_ok(WINDOW_COUNT, count_before);
-      check_on = 0;
+      check_still_playing("before a dac reset");
+      @(posedge dac_clk);
+      #(w == 0 ? 0.2 : 0.7);
       drive_reset(DOMAIN_DAC, 0);
+      repeat (2) @(posedge dac_clk);
+      if (w == 0) begin
+        #0.3;
+        drive_reset(DOMAIN_DAC, 1);
+      end
+      @(posedge dac_clk);
+      check_still_playing("at the second edge of a dac reset");
+      check_state = STOPPED;
       for (int band = 0; band < 2; band++) begin
         pilot_on[band][0] = 0;
         pilot_on[band][1] = 0;
       end
+      midscale_cycles = 0;
+      midscale_watch = 1;
       if (w == 1) begin
         repeat (12) @(posedge dac_clk);
-        check_state = STOPPED;
-        check_on = 1;
         read_expect(STATUS, 32'h1);
         write_error(SEQ + 14'd244, 32'h0111_1111);
         read_error(SEQ_CTRL);
@@ -1175,15 +1187,9 @@
         read_expect(TRK_CTRL, 0);
         #200;
         drive_reset(DOMAIN_DAC, 1);
-      end else begin
-        #2;
-        drive_reset(DOMAIN_DAC, 1);
-        repeat (12) @(posedge dac_clk);
-        check_state = STOPPED;
-        check_on = 1;
       end
 
-      // outputs stay 0 and every dac register is back at its reset value
+      // every dac register is back at its reset value
       wait_out_of_reset(0);
       read_expect(SEQ_CTRL, 0);
       read_expect(SEQ_STATUS, 0);
@@ -1197,6 +1203,10 @@
       read_ok(WINDOW_COUNT, count_after);
       if (count_after[15:0] == count_before[15:0])
         fail("estimator windows stopped during a dac reset");
+      midscale_watch = 0;
+      note($sformatf("DAC words at 0x800 for %0d cycles from the third edge of the reset", midscale_cycles));
+      if (midscale_cycles < 400)
+        fail($sformatf("mid-scale checked in only %0d cycles", midscale_cycles));
 
       // memories kept: the same playback again, bit for bit
       start_loop_playback(0);
@@ -1204,15 +1214,17 @@
       check_still_playing("after a dac reset");
     end
 
+    // with the sequencer stopped and the pilots off, resets of every width and phase keep the words at 0x800
     check_on = 0;
+    pulse_reset(DOMAIN_DAC, 2.0);
+    wait_out_of_reset(0);
+    midscale_watch = 1;
     reset_trials(DOMAIN_DAC, SEQ + 14'd248, 1);
-    check_on = 1;
 
     // the latest correction is sent again after a dac reset
-    check_on = 0;
     write_ok(EST_CTRL, 0);
     write_ok(CAP_STATUS, 3);
-    $readmemh("tests/cases/est_n64_stim.hex", pattern_mem);
+    $readmemh({cases_folder, "est_n64_stim.hex"}, pattern_mem);
     pattern_length = 64;
     pattern_index = 0;
     adc_mode = ADC_PATTERN;
@@ -1238,6 +1250,7 @@
     #200;
     read_expect(CORR0, correction[0]);
     read_expect(CORR1, correction[1]);
+    midscale_watch = 0;
   endtask
 
   // adc reset
@@ -1318,7 +1331,7 @@
     // an adc reset sends a zero correction; the loop is open here, so output checks stop
     check_on = 0;
     write_ok(EST_CTRL, 0);
-    $readmemh("tests/cases/est_n64_stim.hex", pattern_mem);
+    $readmemh({cases_folder, "est_n64_stim.hex"}, pattern_mem);
     pattern_length = 64;
     pattern_index = 0;
     adc_mode = ADC_PATTERN;
@@ -1381,7 +1394,7 @@
   // a pilot of a quarter turn a cycle visits four points, so every clock edge moves the outputs
   function automatic int quarter_index(input logic [11:0] value_i, input logic [11:0] value_q);
     for (int m = 0; m < 4; m++)
-      if (sext12(value_i) == pilot_cos(64 * m) && sext12(value_q) == pilot_sin(64 * m))
+      if (dac_value(value_i) == pilot_cos(64 * m) && dac_value(value_q) == pilot_sin(64 * m))
         return m;
     return -1;
   endfunction
@@ -1697,4 +1710,47 @@
     read_expect(PILOT_FREQ + 4, 32'h1234_5678);
 
     scan_entry_corrections();
+  endtask
+
+  // offset-binary words over full-scale and saturating samples, with every pilot and without pilots
+
+  task automatic test_format();
+    string kind [7];
+    int need [2][7];
+
+    reset_all();
+    load_expect({cases_folder, "format_expect.hex"});
+    next_segment = 0;
+    setup_pilots(default_freq);
+    format_pass = 0;
+    run_program({cases_folder, "format_program.hex"});
+
+    set_pilot_enable(4'h0);
+    format_pass = 1;
+    next_segment = 0;
+    arm(next_armed_segment());
+    write_ok(SEQ_CTRL, 32'h000C_0C01);
+    for (int waited = 0; waited < 20000 && check_state != STOPPED; waited++)
+      @(posedge dac_clk);
+    if (check_state != STOPPED)
+      fail("playback without pilots did not end");
+    repeat (40) @(posedge dac_clk);
+    read_expect(SEQ_CTRL, 32'h000C_0C00);
+    format_pass = -1;
+    if (segments_done != 2)
+      fail($sformatf("%0d of 2 playbacks completed", segments_done));
+
+    // every kind of word seen on both rails of both bands
+    kind = '{"0xFFF", "0x000", "0x800", "0x7FF", "0x801", "saturated high by the pilots", "saturated low by the pilots"};
+    need[0] = '{1, 1, 0, 0, 0, 1, 1};
+    need[1] = '{1, 1, 1, 1, 1, 0, 0};
+    for (int pass = 0; pass < 2; pass++)
+      for (int band = 0; band < 2; band++)
+        for (int rail = 0; rail < 2; rail++)
+          for (int k = 0; k < 7; k++)
+            if (need[pass][k] && format_count[pass][band][rail][k] == 0)
+              fail($sformatf("no %s word on band %0d rail %0d in pass %0d", kind[k], band, rail, pass));
+    for (int pass = 0; pass < 2; pass++)
+      for (int band = 0; band < 2; band++)
+        note($sformatf("pass %0d band %0d: words by kind, i %p, q %p", pass, band, format_count[pass][band][0], format_count[pass][band][1]));
   endtask

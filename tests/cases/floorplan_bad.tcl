@@ -80,4 +80,25 @@ foreach {name pin} {spare_c0r1_inv_0 A spare_c1r0_xor_0 VDD} {
   $inst setDoNotTouch 1
 }
 
+# the keep-out's placement blockage and routing blockages one row short of a
+# third of the die height on its west and north faces
+set row [ord::microns_to_dbu 0.27]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    set short [list [expr {[$box xMin] + $row}] [$box yMin] [$box xMax] [expr {[$box yMax] - $row}]]
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block {*}$short
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    set layer [$box getTechLayer]
+    set short [list [expr {[$box xMin] + $row}] [$box yMin] [$box xMax] [expr {[$box yMax] - $row}]]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer {*}$short
+  }
+}
+
 write_db $::env(FLOW_BUILD)/cases/floorplan_bad.odb
