@@ -3,14 +3,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/varazze_awg.toml
-# Release 1.1's layout is that of six flow threads, and another count gives
+# The released layout is that of six flow threads, and another count gives
 # another layout, so the flow's default is pinned and does not follow THREADS.
 FLOW_THREADS ?= 6
 
 -include flow/flow.mk
 -include handoff/handoff.mk
 -include scripts/paths.mk
--include eco/eco.mk
 
 .PHONY: all cases rtl-lint bench mutants function occ fourstate scan-sim ci signoff
 
@@ -52,32 +51,26 @@ scan-sim: $(SCAN_DB)
 ci:
 	bash .ci/checks
 
-# The whole sign-off of release 1.2: every stage of release 1.1 from the RTL
-# to GDS and its sign-off, the ECO on that database (after the check of its
-# base layers) and the ECO's sign-off, the project's own checks and the worst
-# paths on the ECO database, then the hand-off views from it and their
-# checks. Release 1.1's sign-off runs beside the ECO. Each part runs even
-# when an earlier one fails, and the target fails if any did.
+# The whole sign-off: every stage from the RTL to GDS, the sign-off run with
+# the project's own checks and the worst paths beside it, then the hand-off
+# views and their checks. The own checks walk the flow's stamps one make at a
+# time. Each part runs even when an earlier one fails, and the target fails if
+# any did.
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
 
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full > build/signoff/full.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco1 eco1-synth || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory worst-paths worst-paths-cases || status=1; \
 	wait $$release || status=1; \
 	grep -E "^(PASS|FAIL|SIGNOFF)" build/signoff/full.log; \
-	$(MAKE) --no-print-directory -k eco1-own-checks eco1-paths eco1-worst-paths > build/signoff/eco1_own.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	wait $$own || status=1; \
-	cat build/signoff/eco1_own.log; \
-	$(MAKE) --no-print-directory -k flow-check-cases clock-check-cases worst-paths-cases eco1-digest-cases || status=1; \
-	bash tests/occ/run.sh || status=1; \
-	$(MAKE) --no-print-directory eco1-handoff || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-check || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo some part FAILED)"; \
 	exit $$status
 
-# release 1.1's own checks on its final database
+# own checks on the final database
 .PHONY: own-checks
 own-checks:
 	@status=0; \

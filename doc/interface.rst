@@ -115,8 +115,9 @@ The three functional domains are ``dac_clk`` (sequencer, both bands, segment, pl
 ``adc_clk`` (estimator and capture memories) and ``apb_clk`` (bridge, staging and APB-domain registers).
 
 Each reset port is asserted asynchronously and released through a reset synchronizer in its domain.
-The domain's internal reset then stays asserted for at least three ``apb_clk`` periods after the port is released
-(32 ``dac_clk`` or 16 ``adc_clk`` cycles), so that the other domains always see it.
+The domain's internal reset then stays asserted for at least three ``apb_clk`` periods after the port is released, so that the other domains always see it.
+It ends at the 36th ``dac_clk``, 20th ``adc_clk`` or 7th ``apb_clk`` edge after the port is released (or one edge later if the release meets an edge),
+and the bridge and ``STATUS`` see a dac or adc reset end two or three ``apb_clk`` edges after that.
 The internal reset is taken through two further plain flip-flops, so both of its edges are synchronous to the domain clock.
 The domain clock must run for a reset to act.
 While ``scan_mode`` is 1 the internal resets are held inactive.
@@ -131,7 +132,9 @@ A reset of one domain alone leaves the other two running.
      - What the other domains see
    * - ``apb_rst_n``
      - Bridge, staging registers and APB-domain registers return to their reset values.
-       ``apb_pready`` and ``apb_pslverr`` are 0 while the domain is in reset.
+       ``apb_pready`` and ``apb_pslverr`` are 0 from the third ``apb_clk`` edge after ``apb_rst_n`` falls until the reset ends.
+       A transfer that the bridge took before the reset and that had not ended by then ends after it with ``apb_pslverr`` = 1
+       and is not performed again (APB access).
      - An access in flight to the dac or adc domain is dropped. If the receiving domain had already performed it, it stays performed.
        Playback and tracking go on.
    * - ``dac_rst_n``
@@ -145,6 +148,8 @@ A reset of one domain alone leaves the other two running.
        the integrators, pilot differences and counters are 0. Capture memory contents are kept.
      - APB accesses to the adc domain end with ``apb_pslverr`` = 1 and no side effect while it is in reset.
        After the reset the estimator sends a correction of 0 for both bands, so the dac domain stops applying the old one.
+       After a reset of either domain, the correction that the estimator sends (its latest after a dac reset, 0 after an adc reset)
+       is in effect at most 60 ns after both ``dac_rst_n`` and ``adc_rst_n`` are high.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -206,8 +211,11 @@ APB access
 
 The bridge is an APB3 slave. All inputs are registered at the port, so every access has at least one wait state.
 An access to an APB-domain register ends with ``apb_pready`` in the second cycle of its access phase.
+Staging writes and the accesses that the bridge refuses without crossing (unmapped addresses, capture-memory writes, errors at the APB-domain registers,
+and accesses to a domain in reset) also end in the second cycle of their access phase.
 An access to the dac or adc domain crosses to that domain with a request and acknowledge handshake and takes a variable number of wait states (about ten ``apb_clk`` cycles).
 ``apb_prdata`` is 0 except in the cycle that ends a read.
+``apb_pready`` and ``apb_pslverr`` are 0 except in the cycle that ends a transfer.
 
 An access ends with ``apb_pslverr`` = 1, and has no effect, when:
 
@@ -222,8 +230,11 @@ A register write is undone by the reset itself, because the reset returns every 
 The bridge completes a crossing access only two ``apb_clk`` cycles after it has seen the acknowledge, and only if the domain's reset flag is still clear then.
 A receiving domain that sees the request withdrawn (because the APB domain was reset) finishes the command it is performing but does not acknowledge it.
 
-The APB domain's own reset takes effect at the second ``apb_clk`` edge after ``apb_rst_n`` falls, because its assertion is synchronous.
-A transfer can still end at that edge; every later transfer waits until the reset has ended.
+The APB domain's own reset takes effect at the third ``apb_clk`` edge after ``apb_rst_n`` falls, because its assertion is synchronous.
+A transfer whose normal end is that edge still ends there (a read of ``ID``, for example, with ``apb_pready`` = 1 sampled at that edge).
+A transfer that the bridge took before its reset and that did not end at that edge ends after the reset with ``apb_pslverr`` = 1 and is not performed again.
+The bridge takes a transfer at the end of the first cycle of its access phase, which is before the reset for every transfer whose setup phase began before ``apb_rst_n`` fell.
+A transfer whose setup phase falls inside the reset waits until the reset has ended and is then performed.
 
 Address map
 -----------
@@ -331,7 +342,7 @@ Dac domain
    * - ``0x44``
      - ``SEQ_STATUS``
      - RO
-     - 0 ``playing``; 13:8 entry now playing; 31:16 number of entries started since reset, wrapping
+     - 0 ``playing``; 13:8 entry now playing, or the last one played while stopped (0 after reset); 31:16 number of entries started since reset, wrapping
    * - ``0x48``
      - ``PILOT_EN``
      - RW
@@ -454,8 +465,8 @@ An entry with ``length`` = 0 and ``loops`` = 0 plays its one word twice.
 Writing ``run`` = 1 while the sequencer is stopped starts playback at entry ``first``.
 After each entry the next one is ``first`` if the entry was ``last`` and ``repeat`` is 1,
 none if it was ``last`` and ``repeat`` is 0, and otherwise the entry index plus one, modulo 64.
-``repeat``, ``first`` and ``last`` are read at each change of entry.
-Writing ``run`` = 0 stops playback at the end of the entry that is playing.
+When an entry begins, ``repeat``, ``first`` and ``last`` choose the entry that follows it, so a write while an entry plays acts from the entry after the next.
+``run`` is read at the end of each entry, and playback stops there if it is 0.
 ``run`` also returns to 0 when playback stops after ``last``.
 Entries follow each other without a gap. While the sequencer is stopped, every band sample is 0 and the marker is 0,
 while the NCO and pilots keep running. Each DAC word is then mid-scale plus the band's enabled pilots, and 0x800 when none is enabled.
@@ -501,7 +512,8 @@ All sums below are exact before the stated rounding, and ``>>>`` is an arithmeti
 FIR. With T = ``FIR_TAPS`` (odd, 3 to 7) and M = (T + 1) / 2,
 ``a[n] = sum over j < M - 1 of h_j (x[n - j] + x[n - T + 1 + j]) + h_(M-1) x[n - M + 1]``, for I and Q alike.
 ``y[n] = sat16((a[n] + 2^13) >>> 14)``. The coefficients are 16-bit signed with 14 fraction bits.
-Samples before the first sample after reset are 0. The design is built with T = 3, so ``h0`` (the outer taps) and ``h1`` (the centre tap) are used and ``h2`` and ``h3`` are ignored.
+Samples before the first sample after reset are 0. While stopped, the FIR keeps the coefficients of the last entry played.
+The design is built with T = 3, so ``h0`` (the outer taps) and ``h1`` (the centre tap) are used and ``h2`` and ``h3`` are ignored.
 
 NCO. ``P[n + 1] = P[n] + F[n]`` modulo 2^32, where F[n] is the frequency word of the entry of sample n
 (the last one played while stopped; 0 after reset), and P is 0 after reset.
@@ -533,8 +545,8 @@ An APB write of a segment word and a playback read of the same word are never in
 each played word is either entirely the old or entirely the new contents, and which one is free.
 The sequencer's prefetch has priority over APB at the plan memory and the sequence table.
 A plan word or sequence entry written while it may be prefetched is used either whole old or whole new, and which one is free.
-A register write takes effect in the cycle that the dac domain performs it. ``SEQ_CTRL`` written while playing changes
-only what is read at the next change of entry, apart from ``run`` = 0 as above.
+A register write takes effect in the cycle that the dac domain performs it. ``SEQ_CTRL`` written while playing acts only where
+its fields are read, when the next entry begins (``repeat``, ``first`` and ``last``) or at the end of the entry that is playing (``run``).
 
 Estimator
 ---------
@@ -545,6 +557,7 @@ Windows
 While ``enable`` is 1 the estimator cuts the ``adc_data`` samples into back-to-back windows of N samples, N = 64 shifted left by ``window``.
 The first window starts a few ``adc_clk`` cycles after ``enable`` is set, at a cycle that the bench must find for itself
 (for example from the capture memory). ``window`` and ``shift`` must only be changed while ``enable`` is 0.
+A write that sets ``enable`` may also set ``window`` and ``shift``, and a write that clears it must leave them unchanged.
 
 ``WINDOW_COUNT`` returns to 0 when ``enable`` is set. Clearing ``enable`` abandons the window in progress: its capture memory stays
 not full with part of the window written, and a window that has already ended is still processed and sent.
@@ -558,6 +571,7 @@ Capture
 
 While ``capture`` is 1, each window is written into a free capture memory: the one not written last if it is free, else the other if it is free.
 If neither is free, the window is not captured and ``skipped`` counts it.
+After reset ``last`` is 0, so the first window goes into memory 1.
 Word w of the memory holds the window's samples 2w in bits 11:0 and 2w + 1 in bits 27:16, as they came from the port; other bits are 0.
 Words from N / 2 on keep their old contents. At the window end the memory's ``full`` flag is set and ``last`` names it.
 A full memory is never written until software clears its flag, so a full memory can be read at any speed.
@@ -584,7 +598,7 @@ For each band b, with pilots ``e1 = wrap16(phase_(2b) - BIN_REF_(2b))`` and ``e2
 the band is live when its tracking enable is 1 and both of its bins' magnitudes are at least ``MAG_MIN_b``; otherwise it is held.
 
 A live band keeps the pilot difference D, 17 bits, a full turn being 65536, so D counts up to two turns.
-At the first live window after the tracking enable is set, ``D = sext17(wrap16(e2 - e1))``.
+At the first live window after the tracking enable changes from 0 to 1, ``D = sext17(wrap16(e2 - e1))``.
 At each later live window, ``D = D + sext17(wrap16(e2 - e1 - D[15:0]))`` modulo 2^17.
 The phase error is ``err = wrap16(e1 + D[16:1])``. This is the circular mean of e1 and e2, and D moves smoothly when the pilots drift apart.
 A held band has ``err = 0`` and keeps D.
@@ -598,6 +612,7 @@ so even at the largest ``kp`` (65535) the loop settles over tens of microseconds
 Once a window's four bins are through the CORDIC, both bands are updated together and the pair of corrections
 is sent to the dac domain as one word. Both bands' corrections take effect on the same ``dac_clk`` cycle.
 If a transfer is still in flight when a new pair is ready, the newest pair is sent when it ends.
+Each band reads its enable, threshold, references and gains as its bins pass, so a register written during an update can reach the later bins and band only.
 
 Latency
 ~~~~~~~

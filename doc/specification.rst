@@ -66,8 +66,8 @@ All other registers use ``rst`` synchronously, since ASAP7 scan flip-flops have 
 While ``scan_mode`` is 1, ``rst`` is held inactive at the input of the two plain flip-flops.
 The reset synchronizers and the registers inside the clock controllers are not on scan chains.
 
-The first ``dac_clk`` edge after ``dac_rst_n`` falls loads the first plain flip-flop and the second loads ``rst``,
-so the port registers, like the domain's other registers that reset, take their reset value at the third ``dac_clk`` edge after the fall.
+In each domain the first clock edge after the reset port falls loads the first plain flip-flop and the second loads ``rst``,
+so the registers that reset, the DAC port registers and the bridge's output registers among them, take their reset value at the third edge after the fall.
 They hold it for the whole stretched reset.
 
 A reset of one domain alone leaves the other two running.
@@ -81,8 +81,7 @@ They follow from the behaviour below.
      - Inside the domain
      - At the crossings
    * - ``apb_rst_n``
-     - The bridge returns to idle and drops any request. ``apb_pready`` and ``apb_pslverr`` stay 0 from the second ``apb_clk`` edge of the reset on,
-       because the assertion is synchronous. A transfer can still end at that edge.
+     - At the third ``apb_clk`` edge after the fall the bridge returns to idle and drops any request.
        Staging lanes and the APB-domain registers return to 0.
        After the reset the bridge waits for each acknowledge to be low before it raises a new request.
      - A dac or adc receiver that has already taken a command performs it but does not acknowledge the withdrawn request,

@@ -44,9 +44,9 @@ puts "checking $database"
 # the side up to whole rows. Cells, rows, straps and routing blockages are
 # then checked against the blockage; without a covering blockage, against the
 # square itself.
-set side [expr {[$die dy] / 3.0}]
+set side [expr {int(ceil([$die dy] / 3.0))}]
 set required [list [expr {[$die xMax] - $side}] [$die yMin] [$die xMax] [expr {[$die yMin] + $side}]]
-set keepout [lmap value $required {expr {round($value)}}]
+set keepout $required
 set row_height [ord::microns_to_dbu 0.27]
 set blocked 0
 set found {}

@@ -666,16 +666,16 @@ module varazze_awg_tb;
       fail($sformatf("read of %h with pslverr returned %h, not 0", address, data));
   endtask
 
-  // apb_pready and apb_pslverr are 0 while the APB domain is in reset
-  int apb_reset_cycles = 0;
+  // apb_pready and apb_pslverr are 0 from the third apb_clk edge after apb_rst_n falls
+  // a transfer whose normal end is that edge still ends there, so the cycle before it is not checked
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_clk)
+    apb_reset_edges = apb_rst_n ? 0 : apb_reset_edges + 1;
 
   always @(negedge apb_clk) begin
-    if (!apb_rst_n)
-      apb_reset_cycles++;
-    else
-      apb_reset_cycles = 0;
-    if (prdata_monitor && apb_reset_cycles >= 3 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
-      fail($sformatf("apb_pready %b apb_pslverr %b while the APB domain is in reset", apb_pready, apb_pslverr));
+    if (prdata_monitor && !apb_rst_n && apb_reset_edges >= 3 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_pready %b apb_pslverr %b after apb_clk edge %0d of an APB reset", apb_pready, apb_pslverr, apb_reset_edges));
   end
 
   // apb_prdata is 0 except in the cycle that ends a read

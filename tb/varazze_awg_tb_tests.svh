@@ -945,11 +945,14 @@
   localparam int DOMAIN_DAC = 1;
   localparam int DOMAIN_ADC = 2;
 
+  // with apb_hold set the master keeps its access through an APB reset, as a master outside the block would
+  bit apb_hold = 0;
+
   task automatic drive_reset(input int domain, input bit level);
     case (domain)
       DOMAIN_APB: begin
         apb_rst_n = level;
-        if (!level)
+        if (!level && !apb_hold)
           apb_abort = 1;
       end
       DOMAIN_DAC: dac_rst_n = level;
@@ -1074,6 +1077,178 @@
 
   // APB reset
 
+  int dac0_marks = 0;
+
+  always @(negedge dac_clk)
+    if (dac0_mark === 1'b1)
+      dac0_marks++;
+
+  // a write held until apb_pready, with an APB reset falling cycles and delay ns after its setup edge
+  task automatic held_write_with_reset(input logic [13:0] address, input logic [31:0] data, input int cycles,
+                                       input real delay, input real width, output bit error, output bit interrupted);
+    logic [31:0] unused;
+    real reset_at;
+    bit aborted;
+    apb_hold = 1;
+    fork
+      apb_access(1, address, data, unused, error, aborted);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge apb_clk);
+        repeat (cycles) @(posedge apb_clk);
+        #(delay);
+        reset_at = $realtime;
+        pulse_reset(DOMAIN_APB, width);
+      end
+    join
+    apb_hold = 0;
+    apb_abort = 0;
+    interrupted = !aborted && reset_at < apb_end_ns;
+  endtask
+
+  task automatic wait_sequencer_stopped();
+    logic [31:0] status;
+    for (int tries = 0; tries < 20; tries++) begin
+      read_ok(SEQ_STATUS, status);
+      if (!status[0])
+        return;
+    end
+    fail("sequencer did not stop");
+  endtask
+
+  // resets swept over a held SEQ_CTRL write and a held top-lane write
+  task automatic held_transfer_sweep();
+    real delays [4];
+    real widths [4];
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] old_word [8];
+    logic [31:0] new_word [8];
+    logic [31:0] seen [4];
+    bit error;
+    bit interrupted;
+    bit whole_old;
+    bit whole_new;
+    int passes;
+    int trials;
+    int errored;
+    int missed;
+    int performed;
+    delays = '{1.5, 4.5, 6.5, 8.5};
+    widths = '{1.0, 13.0, 27.0, 40.0};
+
+    // sequencer stopped, entry 5 two words long and played once
+    check_on = 0;
+    write_ok(SEQ_CTRL, 0);
+    wait_sequencer_stopped();
+    write_ok(SEQ + 14'd20, 32'h0140_01C8);
+    read_ok(SEQ_STATUS, status_before);
+    passes = dac0_marks;
+    write_ok(SEQ_CTRL, 32'h0005_0501);
+    repeat (400) @(posedge dac_clk);
+    passes = dac0_marks - passes;
+    read_ok(SEQ_STATUS, status_after);
+    if (passes != 1 || status_after[31:16] != status_before[31:16] + 16'd1)
+      fail($sformatf("one SEQ_CTRL write without a reset gave %0d markers and %0d entries started",
+                     passes, status_after[31:16] - status_before[31:16]));
+
+    trials = 0;
+    errored = 0;
+    missed = 0;
+    performed = 0;
+    for (int cycles = 2; cycles <= 6; cycles++) begin
+      for (int v = 0; v < 4; v++) begin
+        read_ok(SEQ_STATUS, status_before);
+        passes = dac0_marks;
+        held_write_with_reset(SEQ_CTRL, 32'h0005_0501, cycles, delays[v], widths[(cycles + v) % 4], error, interrupted);
+        repeat (400) @(posedge dac_clk);
+        passes = dac0_marks - passes;
+        read_ok(SEQ_STATUS, status_after);
+        trials++;
+        errored += error;
+        missed += !interrupted;
+        performed += passes > 0;
+        if (passes > 1)
+          fail($sformatf("SEQ_CTRL write held through an APB reset %0d cycles and %0.1f ns after its setup, %0.0f ns wide: %0d passes",
+                         cycles, delays[v], widths[(cycles + v) % 4], passes));
+        if (!error && passes != 1)
+          fail($sformatf("SEQ_CTRL write held through an APB reset %0d cycles and %0.1f ns after its setup ended okay with %0d passes",
+                         cycles, delays[v], passes));
+        if (status_after[0])
+          fail("sequencer still playing after one pass of entry 5");
+        if (status_after[31:16] - status_before[31:16] != 16'(passes))
+          fail($sformatf("%0d entries started for %0d markers", status_after[31:16] - status_before[31:16], passes));
+        read_expect(SEQ_CTRL, 32'h0005_0500);
+      end
+    end
+    note($sformatf("SEQ_CTRL held through an APB reset: %0d trials, %0d with pslverr, %0d performed, %0d with the reset after the end",
+                   trials, errored, performed, missed));
+
+    // a setup phase inside the reset waits for its end and is performed once
+    for (int w = 0; w < 2; w++) begin
+      read_ok(SEQ_STATUS, status_before);
+      passes = dac0_marks;
+      #1.5;
+      apb_hold = 1;
+      fork
+        begin
+          drive_reset(DOMAIN_APB, 0);
+          #(w == 0 ? 60.0 : 150.0);
+          drive_reset(DOMAIN_APB, 1);
+        end
+        begin
+          #40.0;
+          apb_write(SEQ_CTRL, 32'h0005_0501, error);
+        end
+      join
+      apb_hold = 0;
+      repeat (400) @(posedge dac_clk);
+      passes = dac0_marks - passes;
+      read_ok(SEQ_STATUS, status_after);
+      if (error || passes != 1 || status_after[31:16] != status_before[31:16] + 16'd1)
+        fail($sformatf("SEQ_CTRL write set up inside an APB reset %0.0f ns wide: pslverr %0d, %0d passes, %0d entries started",
+                       w == 0 ? 60.0 : 150.0, error, passes, status_after[31:16] - status_before[31:16]));
+    end
+
+    // segment word 120: whole old or whole new after a reset during its top-lane write
+    trials = 0;
+    errored = 0;
+    missed = 0;
+    performed = 0;
+    for (int cycles = 0; cycles <= 6; cycles++) begin
+      for (int v = 0; v < 4; v++) begin
+        for (int l = 0; l < 4; l++) begin
+          old_word[l] = {trials[0], 31'($urandom)};
+          new_word[l] = {~trials[0], 31'($urandom)};
+        end
+        write_wide(SEG0 + 14'(16 * 120), 4, old_word);
+        write_wide(SEG0 + 14'(16 * 120), 3, new_word);
+        held_write_with_reset(SEG0 + 14'(16 * 120) + 12, new_word[3], cycles, delays[v], widths[(cycles + 2 * v) % 4], error, interrupted);
+        for (int l = 0; l < 4; l++)
+          read_ok(SEG0 + 14'(16 * 120) + 14'(4 * l), seen[l]);
+        whole_old = 1;
+        whole_new = 1;
+        for (int l = 0; l < 4; l++) begin
+          whole_old &= seen[l] === old_word[l];
+          whole_new &= seen[l] === new_word[l];
+        end
+        trials++;
+        errored += error;
+        missed += !interrupted;
+        performed += whole_new;
+        if (!whole_old && !whole_new)
+          fail($sformatf("segment word 120 after an APB reset %0d cycles and %0.1f ns into its top-lane write reads %h %h %h %h, neither old %h %h %h %h nor new %h %h %h %h",
+                         cycles, delays[v], seen[0], seen[1], seen[2], seen[3], old_word[0], old_word[1], old_word[2], old_word[3],
+                         new_word[0], new_word[1], new_word[2], new_word[3]));
+        else if (!error && !whole_new)
+          fail($sformatf("top-lane write held through an APB reset %0d cycles and %0.1f ns after its setup ended okay but was lost",
+                         cycles, delays[v]));
+      end
+    end
+    note($sformatf("top lane held through an APB reset: %0d trials, %0d with pslverr, %0d written, %0d with the reset after the end",
+                   trials, errored, performed, missed));
+  endtask
+
   task automatic test_reset_apb();
     logic [31:0] rdata;
     logic [31:0] count_before;
@@ -1139,6 +1314,8 @@
     if (count_after[15:0] <= count_before[15:0] + 16'd10)
       fail($sformatf("estimator windows did not go on through APB resets (%0d then %0d)", count_before[15:0], count_after[15:0]));
     check_still_playing("at the end");
+
+    held_transfer_sweep();
   endtask
 
   // dac reset
