@@ -84,6 +84,8 @@ They follow from the behaviour below.
      - At the third ``apb_clk`` edge after the fall the bridge returns to idle and drops any request.
        Staging lanes and the APB-domain registers return to 0.
        After the reset the bridge waits for each acknowledge to be low before it raises a new request.
+       The port registers and the taken flag are not reset, so an access phase held across the reset is known as a transfer already taken.
+       The bridge ends it with ``apb_pslverr`` in the first cycle after the reset and sends no request.
      - A dac or adc receiver that has already taken a command performs it but does not acknowledge the withdrawn request,
        and waits for the request to be low before it takes another one.
    * - ``dac_rst_n``
@@ -397,7 +399,7 @@ The routed design of run r2 has 12,630 um2 of standard cells (taps, buffers and 
 and 5,155 um2 of macros, 51.9% of the first outline's core less keep-out. At 53% the core less keep-out must be 33,557 um2.
 With the core inset by 1.08 um on every side and the keep-out's side a third of the die height H, that area is
 (1.6 - 1/9) H squared - (5.2 - 2/3) 1.08 H + 3 (1.08) squared, which gives H = 151.74 um once the core height is rounded to whole rows.
-The outline at RTL freeze is therefore 242.784 um by 151.740 um (1.6:1), a die area of 36,840 um2, with a keep-out of about 50.5 um on a side.
+The outline at RTL freeze is therefore 242.784 um by 151.740 um (1.6:1), a die area of 36,840 um2, with a keep-out of 50.76 um on a side.
 ``scripts/outline.tcl`` computes it from a routed database. ``flow/floorplan.tcl`` sets the die height to 151.74 um, and every
 macro position, the keep-out, the centre column and the pins follow from it. The die area is a locked goal (at most 36,850 um2).
 
@@ -405,6 +407,8 @@ PLL keep-out
 ~~~~~~~~~~~~
 
 The ``dac_clk`` PLL is placed in a square keep-out in the south-east corner, a third of the die height on a side.
+Its side is rounded up to whole rows above the core margin, 1.08 um and 184 rows, which gives 50.760 um against a third of 151.740 um (50.580 um).
+Its west face is at x = 192.024 um and its north face at y = 50.760 um, so the rows, rails and straps that end at its faces stay outside the square.
 It carries a placement blockage and a routing blockage on M1 to M5. No cell, rail or strap of the block is inside it on M1 to M7,
 so only M6 and M7 signals cross it. The M8 and M9 supply mesh passes over it.
 
@@ -424,7 +428,7 @@ The plan word is read once an entry, ahead of the entry, so its route to the far
 Band 0 fills the area between ``u_seg_ram0`` and the column, and band 1 the area between the column and ``u_seg_ram1``,
 each ending in its output registers along its part of the south edge.
 
-The estimator fills the strip above the keep-out (50.5 um by 101 um on the RTL-freeze outline), next to the loopback port.
+The estimator fills the strip above the keep-out (50.8 um by 101 um on the RTL-freeze outline), next to the loopback port.
 Its two capture memories stand side by side at the strip's north edge, which leaves the strip's lower part to the estimator logic.
 ``u_cap_ram0`` is at the strip's west side with its pins facing east, and ``u_cap_ram1`` at the east core edge with its pins facing west,
 so that the estimator logic lies between their pin faces and above the keep-out.
@@ -496,7 +500,7 @@ The IR analysis feeds the mesh at the bump sites that the integration notes requ
 Clock trees
 ~~~~~~~~~~~
 
-The ``dac_clk`` pin is on the keep-out's west face, at about (192.3, 25.2) um on the RTL-freeze outline.
+The ``dac_clk`` pin is on the keep-out's west face, at about (192.1, 25.4) um on the RTL-freeze outline.
 The farthest sink is the clock pin of ``u_seg_ram0`` near the north-west corner, about 243 um away in Manhattan distance,
 and the insertion target includes the controller, in func and capture from ``dac_clk`` and in shift from ``scan_clk``.
 A controller at the pin (about 70 ps) followed by a 300 ps tree would give about 370 ps, over the target.
@@ -640,59 +644,12 @@ The floorplan check counts the groups and the cells in each. It holds every grid
 neighbouring grid groups within the pitch plus 3 um, and each of the other three groups within 10 um of the centre of its registers,
 and it checks the tie and dont_touch rules. On a database from global placement, which has no spares yet, it reports them as not checked.
 
-Offset-binary ECO
------------------
+Output format
+-------------
 
-Release 1.2 differs from release 1.1 only in the format and reset value of the four DAC words (interface manual, Band sample path).
-Release 1.1 and earlier sent them in two's complement and reset them to 0x000.
-The change is made as a metal-only ECO on the routed database of release 1.1. No cell is added, removed, moved or resized
-and no clock net is touched, so only the metal and via masks change.
-
-Four spare ``INVx1``, from the grid groups of the south row and the ``spare_dac_out_*`` group, are each connected between the reset term of
-bit 11 of one port register and that register's D pin. The register then resets to 1 and holds the inverted bit.
-The inverters go on the path into the register, not between the register and its port. On release 1.1's final database and extraction
-(run r10's build, functional constraints of sign-off) the path into the register has at least as much setup slack as the path to the port on every word,
-and it is a register-to-register path inside the block. The path to the port carries the 400 ps output budget that the converters rely on,
-and an inverter there would set bit 11 apart from bits 10 to 0 at the port. Leaving that path alone keeps the port timing and the timing views of release 1.1.
-The table gives both paths of bit 11 before the ECO, from ``eco/touched_paths.tcl``; the run record of the ECO gives them after it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Into the register, setup at SS (ps)
-     - Into the register, hold at FF (ps)
-     - Register to port, setup at SS (ps)
-     - Register to port, hold at FF (ps)
-   * - ``dac0_i``
-     - 413.8
-     - 34.8
-     - 404.6
-     - 61.2
-   * - ``dac0_q``
-     - 562.9
-     - 24.8
-     - 432.6
-     - 50.5
-   * - ``dac1_i``
-     - 538.5
-     - 23.6
-     - 410.9
-     - 57.1
-   * - ``dac1_q``
-     - 457.2
-     - 33.3
-     - 430.8
-     - 52.4
-
-The RTL of release 1.2 is that of release 1.1 with the patch ``eco/rtl.patch``, which make applies to a copy of the sources under ``build/eco1/src``.
-The reference model and the testbench of the copy are patched to match. The RTL patch puts the inversion where the ECO puts its inverter,
-so that equivalence between the ECO netlist and the netlist synthesized from the copy matches register by register.
-The released RTL, constraints and flow scripts stay as they are, so make rebuilds release 1.1's database, and the ECO starts from that rebuild.
-A rebuild with another tool version, or at another flow thread count, can give another layout, on which every later check would pass for base layers that were never released. (A build of release 1.1 at eight flow threads gave run r10's layout exactly, routing included; no other count was tried.)
-Before the ECO starts, the digest of the rebuilt base layers (every instance with its master, location and orientation, fill included)
-is therefore compared with the committed digest of release 1.1's, taken from run r10 at six flow threads, and the ECO stops when they differ.
-The ECO is signed off with ``signoff/varazze_awg_eco1.toml``, which has the locked limits unchanged and a frozen table with release 1.1's final database as its start.
+The four DAC words leave in offset binary, and a dac reset sets them to mid-scale (0x800) (interface manual, Band sample path).
+The sign bit of each word is inverted ahead of its port register, so the register resets to 1 in bit 11,
+and the path from the register to its port is the same for all twelve bits.
 
 Size
 ----
