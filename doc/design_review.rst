@@ -274,3 +274,35 @@ The plan was then changed as below.
      - low
      - The reset edge is that of release 1.1, stated in the specification (Resets). The stopped output is mid-scale plus the enabled pilots.
      - the per-edge check of ``reset_dac``; the stated edge in the specification
+
+Faults of release 1.2
+---------------------
+
+Two faults of release 1.2 were each shown with a failing case on its files, and both are mended in release 1.3, which has a layout of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - G1
+     - A ``SEQ_CTRL`` write of ``run`` = 1 whose access phase the master holds while ``apb_rst_n`` alone falls 2 to 6 ``apb_clk`` cycles after the setup edge
+       played its program twice: the dac domain performed it before the reset, and the bridge, whose port registers and taken flag were reset,
+       took the held access phase as a new transfer after it. A segment top-lane write cut the same way was sent again with the staging lanes
+       that the reset had cleared, which left a mixed word.
+     - high
+     - The bridge's port registers and taken flag are not reset, and the flag is set only out of reset. An access phase still held with the flag set
+       in the first cycle after the reset ends with ``apb_pslverr`` = 1 and no request (interface manual, APB access).
+     - ``reset_apb``: the reset swept over the held ``SEQ_CTRL`` write (passes counted at the markers) and the held top-lane write (all four lanes read back);
+       56 errors on release 1.2's bridge
+   * - G2
+     - The PLL keep-out was 50.490 um on a side, 0.09 um short of a third of the die height (50.580 um), because the flow rounded its side to the nearest row.
+       The row endcaps and rails along its west face and the M5 straps and routing along its north face lay inside the required square,
+       and the floorplan check, which accepted a blockage within a row of the third either way, passed it.
+     - medium
+     - The side is rounded up to whole rows (50.760 um). The floorplan check turns down a blockage that does not cover the square.
+     - ``make flow-check-cases``: the keep-out one row short (release 1.2's box) is turned down
