@@ -256,7 +256,7 @@ The plan was then changed as below.
        (+18.4 ps, reached by a threshold-voltage swap that a metal-only change cannot make). Its decode taps on the address register would load that path's nets.
      - medium
      - Gone with the register (E1). The ECO touches only the four paths into bit 11 of the port registers, chosen by their slack on release 1.1's extraction
-       (specification, Offset-binary ECO).
+       (specification of release 1.2, Offset-binary ECO).
      - ECO run record: slack of the four touched paths before and after, and the worst paths of each mode on the ECO database
    * - E3
      - The frozen check compares the ECO with its start, which is a rebuild. The flow took its thread count from ``THREADS``, 8 by default,

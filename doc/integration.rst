@@ -5,24 +5,20 @@ Varazze-AWG integration notes
 the outline fixed at RTL freeze. The ``dac_clk`` PLL belongs to the chip top and is placed in the keep-out in the block's south-east corner,
 where it drives the ``dac_clk`` pin on the keep-out's west face.
 The ports and their behaviour are defined in the interface manual, the physical plan and the targets in the specification,
-and the scan procedure in the test protocol. Figures below are from run r10 (release 1.1), which gave run r9's figures, unless another run is named.
+and the scan procedure in the test protocol. Figures below are from run r14 (release 1.3) unless another run is named.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with a metal-only ECO (specification, Offset-binary ECO). For the chip top it changes the DAC data only.
-The four DAC words (``dac0_i``, ``dac0_q``, ``dac1_i``, ``dac1_q``) leave in offset binary, so the converters must take offset binary,
-and a ``dac_rst_n`` sets them to mid-scale (0x800). Release 1.1 and earlier sent two's complement and reset the words to 0x000.
-The markers do not change (interface manual, Band sample path).
+Release 1.3 has a layout of its own, built from RTL that sends the DAC words in offset binary and ends an APB transfer cut by an APB reset
+at most once (interface manual, APB access). Every view below comes from it and replaces those of releases 1.1 and 1.2.
+For the chip top it differs from release 1.2 in these points:
 
-Pins, pin order, outline, placement, clock tree and power grid are those of release 1.1. The LEF abstract equals release 1.1's except for its first line,
-which names the database that it came from. ``make signoff`` builds every other view from the ECO database under ``build/handoff_eco1/``,
-and these replace release 1.1's: GDS, DEF, netlists, SPEF, SDC by mode and corner, Liberty (late and early, SS and FF), scan chains and protocol,
-and the power and IR reports.
+* The PLL keep-out is 50.760 um on a side, with its west face at x = 192.024 um (PLL keep-out).
+* The capture memories, ``u_seg_ram1`` and the pins that follow the keep-out's west face lie 0.27 um further west, and ``dac_clk`` is at (192.1, 25.4) um. The LEF gives every position.
+* The placement, clock trees, timing views and scan chains are new. The APB chain has 638 flip-flops (one more).
 
-The ECO changes no scan chain, because the spare inverters that it uses are not scan cells.
-In capture, bit 11 of each of the four DAC port registers takes the inverse of the value that it took in release 1.1,
-so patterns generated from release 1.1's netlist expect the wrong value there. ATPG patterns regenerated from the release 1.2 netlist account for it.
+The DAC words are offset binary with mid-scale (0x800) in reset, as in release 1.2.
 
 Hand-off views
 --------------
@@ -142,7 +138,8 @@ because the GDS has no pin shape or label inside those cells. Figures that rest 
 PLL keep-out
 ------------
 
-The keep-out is a square in the south-east corner, a third of the block height on a side: 50.490 um, with its west face at x = 192.294 um.
+The keep-out is a square in the south-east corner, 50.760 um on a side, with its west face at x = 192.024 um and its north face at y = 50.760 um.
+It is a third of the block height (50.580 um) rounded up to whole rows, so the PLL may use the whole box and must stay inside it.
 The block places no cell, rail or strap inside it on M1 to M7, and routes no signal there on M1 to M5.
 Block signals may cross it on M6 and M7, and the block's M8 and M9 supply mesh passes over it.
 The PLL must therefore be built on M1 to M5 within the keep-out, and the LEF leaves those layers free there.
@@ -200,11 +197,11 @@ Clocks
    * - ``dac_clk``
      - the PLL, through the keep-out's west face
      - 1.0 ns
-     - 294.6 ps (273.2 ps in shift, from ``scan_clk``)
+     - 298.7 ps (281.6 ps in shift, from ``scan_clk``)
    * - ``adc_clk``
      - the loopback ADC, which launches ``adc_data`` on it; no relation to ``dac_clk`` is assumed
      - 2.0 ns
-     - 296.5 ps (336.6 ps in shift, from ``scan_clk``)
+     - 301.8 ps (344.5 ps in shift, from ``scan_clk``)
    * - ``apb_clk``
      - the system fabric, asynchronous to both other clocks
      - 10 ns
@@ -265,7 +262,7 @@ The minimum input and output delays are 0 in every mode.
      - as in func
 
 In shift the functional ports carry shift data that nothing outside samples, and they keep their functional budgets against ``scan_clk``.
-The DAC and marker outputs leave one balanced group of 50 port registers, whose clock arrivals lie within 13.6 ps of each other (``make clock-check``).
+The DAC and marker outputs leave one balanced group of 50 port registers, whose clock arrivals lie within 19.9 ps of each other (``make clock-check``).
 
 Resets
 ------
@@ -291,7 +288,7 @@ The test protocol gives the procedure, and the interface manual (Modes) the rule
 * Each controller gives its launch and capture pulse pair at the functional period, 16 ns of functional cycles after the synchronized fall of ``scan_en``.
   The APB domain captures on one ``scan_clk`` pulse.
 
-The 16 chains start at ``scan_in`` and end at ``scan_out`` on the north edge: 10 dac chains of 514 flip-flops (``scan_in[0]`` to ``scan_in[9]``), 4 adc chains of 474 and one of 475 (``scan_in[10]`` to ``scan_in[14]``), and one APB chain of 637 (``scan_in[15]``), so a load takes 637 ``scan_clk`` cycles.
+The 16 chains start at ``scan_in`` and end at ``scan_out`` on the north edge: 10 dac chains of 514 flip-flops (``scan_in[0]`` to ``scan_in[9]``), 4 adc chains of 474 and one of 475 (``scan_in[10]`` to ``scan_in[14]``), and one APB chain of 638 (``scan_in[15]``), so a load takes 638 ``scan_clk`` cycles.
 Each chain holds registers of one domain, every stage inverts, and the scan view lists each chain's flip-flops in order.
 Scan leaves the registers and the memory contents undefined.
 After a scan session all three resets must be asserted with ``scan_mode`` at 0, since the internal resets are held inactive while ``scan_mode`` is 1,
@@ -338,7 +335,7 @@ sign-off configuration's ``[power]`` sources.
 Power and memories
 ------------------
 
-At the workload (bench run ``workload``, TT, func) the block draws 48.8 mW. The SRAMs' share of it is an estimate:
+At the workload (bench run ``workload``, TT, func) the block draws 48.9 mW. The SRAMs' share of it is an estimate:
 sign-off adds the macro powers of the locked limits (4 mW a segment memory, 3 mW for the plan memory, 1 mW each for the others)
 to the power that the memories' own Liberty gives, so they count 28.2 mW. The static drop uses the same figures.
 
@@ -403,7 +400,6 @@ The spares appear as ``spare_*`` instances in the netlists, the DEF and the GDS.
 so the chain file and the test protocol leave them out, and a chip-level tool that lists unclocked registers or open outputs will show them.
 No spare reaches a port, so the Liberty models and the SDCs do not change. The gates and tie cells are dont_touch,
 and a change that uses a spare must clear its dont_touch first.
-Release 1.2 uses four of the ``INVx1``, one in the path into bit 11 of each DAC port register (Release 1.2), and leaves the other 953 spares as described above.
 
 Not signed off
 --------------
@@ -417,4 +413,4 @@ Sign-off judges the block as one flat layout. These items are outside what it ju
 * DRC ran on 80 of the die's 400 windows, as the sign-off command samples them.
 * The SRAM timing, power and drop figures are estimates from typical-only views and the limits' macro powers (Power and memories).
 * The margin of a joint rise of ``scan_mode`` and ``scan_en`` in the APB domain against an ``apb_clk`` edge is not timed in any mode (Scan and tester rules).
-* The drop between the chip's supply and the bumps adds to the block's 2.42% and is not part of it.
+* The drop between the chip's supply and the bumps adds to the block's 2.45% and is not part of it.

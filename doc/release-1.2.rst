@@ -5,7 +5,7 @@ Release 1.2 sends the four DAC words in offset binary. Bit 11 of ``dac0_i``, ``d
 reset to 0x800 (mid-scale), so a ``dac_rst_n`` gives mid-scale from the third ``dac_clk`` edge after it falls, the edge at which release 1.1's port
 registers took 0x000 (interface manual, Resets and Band sample path). There is no register or option for the format.
 
-The change is a metal-only ECO on release 1.1's routed database (specification, Offset-binary ECO). Release 1.1's RTL, constraints and flow stage
+The change is a metal-only ECO on release 1.1's routed database (specification of release 1.2, Offset-binary ECO). Release 1.1's RTL, constraints and flow stage
 scripts are unchanged, so ``make`` rebuilds release 1.1's database at six flow threads, checks its base layers against the committed digest of
 release 1.1 (run r10), and then runs ``eco/offset_binary.tcl`` on it. The script reconnects four spare inverters placed by release 1.1,
 one ahead of the D pin of each port register's bit 11, and routes again only the eleven nets whose pins change.
@@ -16,7 +16,7 @@ against the netlist synthesized from that copy.
 Sign-off
 --------
 
-Release 1.2 is the commit that carries these notes. Its flow, ECO and check scripts are those of ``c036ec4``, and the commits after it change documents only.
+Release 1.2 is commit ``df6ef4b``. Its flow, ECO and check scripts are those of ``c036ec4``, and the commits after it change documents only.
 Run r12 is ``make signoff THREADS=8`` in a clean checkout with an empty build folder (run record r12): it rebuilt release 1.1's database at six flow threads,
 whose DEF equals run r10's apart from comment lines and whose base layers gave release 1.1's digest, signed it off, made the ECO and signed it off:
 
@@ -107,7 +107,7 @@ Hand-off views
 
 Every view of release 1.1 is replaced by the one that ``make signoff`` writes from the ECO database into ``build/handoff_eco1/``,
 and each is checked as in release 1.1. The LEF abstract equals release 1.1's but for its first line, which names the database it was written from.
-What changes for the chip top is given in the integration notes (Release 1.2).
+What changes for the chip top was given in the integration notes of release 1.2 (Release 1.2).
 
 Known weaknesses
 ----------------

@@ -517,7 +517,7 @@ so in shift ``scan_clk`` had to come about 200 um from its pin to the controller
 and shift insertion came to 431 ps against 350 (run c1).
 At the branch point both trunks feed the same tree: ``adc_clk`` comes about 100 um from its pin and ``scan_clk`` about 120 um from its pin,
 each with two buffers on the ``dac_clk`` trunk's non-default rule.
-On the final layout the ``adc_clk`` insertion is 296.5 ps in func and 336.6 ps in shift (run r9).
+On the final layout the ``adc_clk`` insertion is 301.8 ps in func and 344.5 ps in shift (run r14).
 
 The tree builder leaves some leaves wider than its clustering diameter, and where a domain's sinks spread far, as the ``adc_clk`` sinks do from the capture memories
 to the estimator, it leaves tree nets of about 100 um with up to 13 leaf buffers on one BUFx12. The tree stage therefore bounds every net of the built tree,
@@ -602,7 +602,7 @@ The block carries spare cells, so that a fix found after tape-out can be made in
      - 29
      - the group's inputs
 
-The set holds 957 cells (about 1% of the block's 103,617 cells in run r9) and 119.7 um2.
+The set holds 957 cells (about 1% of the block's 103,883 cells in run r14) and 119.7 um2.
 The fixes that a block of this kind usually needs after tape-out are small changes to control logic:
 a qualifier missing from an enable or a handshake, a compare that is off by one, a field taken from the wrong source, a wrong polarity,
 or a register or synchronizer stage missing at a crossing. NAND, NOR and inverters can build any of them.
@@ -638,7 +638,7 @@ Their clock pins are tied low, not on a clock net, so the tree builder does not 
 They are on no scan chain, and the floorplan check, the scan shift simulation and the hand-off scan checks leave out flip-flops named ``spare_*``.
 An ECO that uses a spare clears its dont_touch first, since OpenDB refuses to reconnect or destroy a dont_touch cell.
 
-The spares add 0.36 points of utilization. The routed design of run r9 stands at 53.2% (12,706 um2 of cells and 5,155 um2 of macros over 33,551 um2),
+The spares add 0.36 points of utilization. The routed design of run r14 stands at 53.4% (12,735 um2 of cells and 5,155 um2 of macros over 33,524 um2),
 within half a point of 53%, and every spare kept its inputs tied and its outputs open through repair, the tree stage, routing and the ECO stage.
 The floorplan check counts the groups and the cells in each. It holds every grid group within 3 um of its site,
 neighbouring grid groups within the pitch plus 3 um, and each of the other three groups within 10 um of the centre of its registers,
@@ -752,24 +752,19 @@ Worst paths and setup margin
 ----------------------------
 
 ``make worst-paths`` lists the three worst setup and hold paths of each mode at SS and FF on the final database.
-Run r9's report is quoted in its record, and run r10 gave the same report.
+Run r14's report is quoted in its record.
 
-The worst setup path of run r10, +18.4 ps in func and capture at SS, runs from ``u_dac.u_access_rx.addr_q[3]`` through the dac register file's
-read multiplexer into ``u_dac.u_regs.rdata_q[28]``. It has 9 levels, 857.5 ps of cell delay, 47.1 ps of wire and 23.7 ps of skew.
-It read -35.2 ps on the extraction before the ECO stage, whose repair mended it with one threshold-voltage swap and a margin of 0 ps,
-so the repair is what limits it.
-The next paths are release 1.0's worst, band 1's ``u_nco.phase_q[9]`` into its cosine table (+31.4 ps, 14 levels behind an x1 scan flip-flop
-that drives a long wire) and band 0's into its sine table (+32.1 ps).
-In run r7, 14 endpoints lay below 50 ps and 104 below 75 ps, mostly in the rotators and FIR multipliers.
+The worst setup path of run r14, +53.7 ps in func and capture at SS, runs from band 0's cosine table register ``u_dac.u_band0.u_sincos.cosine_q[4]``
+into the rotator's multiplier, ``u_dac.u_band0.u_rotator.u_i_cos.pair_sum[1][16]``. It has 19 levels, 867.7 ps of cell delay, 15.8 ps of wire and 8.8 ps of skew.
+The next one, +55.1 ps, runs from band 1's FIR output into its rotator. The rotator and FIR multipliers therefore limit setup, and the ECO stage's repair
+found no setup path to mend (setup +53.7 ps before and after it). Hold is least in the capture memories' enable at FF (+7.9 ps, ``u_adc.u_capture.mem0_ce``
+into ``u_cap_ram0``), in every mode.
 
 None of the following is in the flow. For more setup margin they would be tried in this order:
 
-#. a setup margin of about 30 ps in the ECO stage's repair, with SLVT swaps on the register read multiplexer,
-   which has room under the 35% SLVT limit (14.7% used)
-#. ``SDFHx2`` for the NCO phase flip-flops, placed beside the tables that they address
-   (in a timer-only trial on run r7's database the larger flip-flop alone gave that path 26 ps more)
-#. useful skew at ``u_nco.phase_q`` (earlier) and the table registers (later), within the 80 ps skew target
-#. beyond about 35 ps, the rotator and FIR paths together, which need a pipeline change in the RTL, made as an ECO patch on the frozen RTL
+#. SLVT swaps on the rotator and FIR multiplier paths, which have room under the 35% SLVT limit (15.2% used)
+#. useful skew at the table and FIR output registers (earlier) and the multiplier registers (later), within the 80 ps skew target
+#. beyond about 50 ps, a pipeline stage in the rotator multipliers, which is a change to the RTL
 
 Verification
 ------------
@@ -799,19 +794,21 @@ not from the RTL. The testbench compares the output samples and register reads w
    * - ``track_r5``
      - a start at a 180 degree band error, and pilots drifting apart through a wrap of their difference
    * - ``reset_apb``, ``reset_dac``, ``reset_adc``
-     - each reset alone, as a 2 ns pulse and as a long one, in mid-traffic and during an access to its domain, and an access in the first cycle after the reset ends
+     - each reset alone, as a 2 ns pulse and as a long one, in mid-traffic and during an access to its domain, and an access in the first cycle after the reset ends;
+       in ``reset_apb`` also an APB reset swept over a ``SEQ_CTRL`` write and a segment top-lane write that the master holds through the reset,
+       with the passes counted at the markers and all four lanes read back
    * - ``scan``
      - entry with ``scan_mode`` and ``scan_en`` rising together, shift, two captures and the return to func at the ports:
        nothing changes in shift, exactly two steps one period apart in each capture
    * - ``scan_ordered``
      - entry with ``scan_mode`` first, and a correction transfer cut by a ``scan_mode`` excursion at every ``adc_clk`` cycle of its path
-   * - ``format`` (release 1.2)
+   * - ``format``
      - offset-binary words over full-scale, near-full-scale, small and zero samples of both bands, saturation high and low caused by the pilots alone,
        and the stopped output (mid-scale plus the enabled pilots) between two passes, each word against the model
 
-From release 1.2, every run checks offset-binary words, and ``reset_dac`` also checks, at each ``dac_clk`` edge of a dac reset in mid-playback,
+Every run checks offset-binary words, and ``reset_dac`` also checks, at each ``dac_clk`` edge of a dac reset in mid-playback,
 the playback words up to the second edge and 0x800 on all four DAC words with markers at 0 from the third edge, through the reset and after it until the pilots
-are enabled again. The release 1.2 bench is the released one with the patch ``eco/bench.patch``.
+are enabled again.
 
 Scripts in the project cover what the sign-off command does not measure.
 
@@ -853,15 +850,13 @@ Measured figures are kept in ``runs/`` and the README.
 Known weaknesses
 ----------------
 
-The design departs from the plan, or was checked less than fully, in the points below. Figures are from run r10 unless another run is named.
+The design departs from the plan, or was checked less than fully, in the points below. Figures are from run r14 unless another run is named.
 
-* Mutants survive the bench (29 of 30 caught, 16 of 20 in control). Each was read against this specification, and none changes a behaviour that it states.
+* Mutants survive the bench (29 of 30 caught, 17 of 20 in control). Each was read against this specification, and none changes a behaviour that it states.
 
   * ``word_tx.v:51``, ``pending`` never clears. The sender resends its held word every 10 ``adc_clk`` cycles.
     A new correction waits for the transfer in flight, which adds at most 18 ns. On a copy of the RTL with this change the first update took
     57.25 to 75.25 ns over ten grid phases, against 76 ns allowed. A repeated word loads a value that the receiver already holds.
-  * ``apb_bridge.v:70``, ``penable_q`` resets to 1. It is read only ANDed with ``psel_q``, which resets to 0,
-    and both reload from the ports at the first edge after reset.
   * ``cordic_vector.v:60``, ``valid_pipe`` not cleared by reset. Its input is held at 0 by the same reset,
     which lasts at least 18 ``adc_clk`` cycles, longer than the 8-stage pipe.
   * ``sequencer.v:32``, ``slot_q`` resets to 2. The four-cycle frame of the dac domain moves against the end of the reset,
@@ -877,16 +872,18 @@ The design departs from the plan, or was checked less than fully, in the points 
 * A joint rise of ``scan_mode`` and ``scan_en`` is safe in the APB domain only if ``apb_clk`` does not rise in the nanosecond before it (design review, T3).
   No sign-off mode times that margin and no test covers it. The return to func relies on the tester rule that ``scan_mode`` falls 40 ns after ``scan_en`` (design review, T2).
 * The tree stage's bounds (45 ps or 45 um at a leaf, 75 ps in the tree, the wide rule beyond 90 um) were set from run r7's trees and tried on runs c4 to c8.
-  The longest ``adc_clk`` tree net, ``clknet_2_0_0_clk_adc`` (126 um), read 87.7 ps on the extraction of run r10 against the ECO stage's 90 ps,
-  because placement estimates read long nets low. A change that moves the trees can bring a net over the ECO stage's bounds.
+  On the extraction of run r14 the worst leaf, ``clknet_leaf_81_clk_dac``, read 53.7 ps against the ECO stage's 55 ps, and the worst tree net,
+  ``clknet_2_0_0_clk_dac``, 74.4 ps against its 90 ps, because placement estimates read long nets low. A change that moves the trees can bring a net over the ECO stage's bounds.
   The ECO stage then splits it after routing, timed on the extraction from before its edits, with a detailed route of the whole block.
   Its DRT-1231 recovery ran once on a provoked case (run e1), and the stop after a repeated net has not run.
 * The ``adc_clk`` controller stands at the centre of its registers, not at its pin as the plan had it,
   and each controller's own registers get a clock buffer at global route.
+  The ``adc_clk`` insertion in shift is 344.5 ps at SS, 5.5 ps under the 350 ps target. Against release 1.1's layout (run r10) it rose from 336.6 ps,
+  the clock slew at the registers from 41.0 to 51.5 ps at TT and the spread of the DAC output registers from 13.6 to 19.9 ps, with the new placement.
 * The IR feed points are the bump sites moved onto the nearest M9 strap of their rail, by up to 8.3 um, each fed as one point.
   The chip's drop to the bumps adds to the block's.
 * Power and IR drop count each SRAM at its Liberty power plus the limits' macro power, as sign-off adds them,
-  so the memories' share (28.2 mW of 48.8 mW) is an estimate.
+  so the memories' share (28.2 mW of 48.9 mW) is an estimate.
 * DRC ran on 80 of the die's 400 windows, as the sign-off command samples them, and the SRAMs have no layout.
   LVS traced the metal to the cells' pins with the SRAMs as black boxes.
 * In shift, hold is not checked on D paths between domains, because SE selects SI at every scan flip-flop.
@@ -902,11 +899,8 @@ The design departs from the plan, or was checked less than fully, in the points 
   The next CI run passed, and nothing in the project was changed for it.
 * The LEF gives the bump feed points as properties, which tools ignore, and its route check places the block alone, without the PLL or the chip's bumps.
   The test protocol's machine-readable form is the project's own JSON, and no ATPG tool has read it.
-* Release 1.2: a build of release 1.1 at eight flow threads gave run r10's layout exactly, routing included, so the base-digest check could not be
-  seen to turn down a start built at another thread count. It turns down a start with one filler moved one site. No other thread count or tool version was tried.
-* Release 1.2: the sign-off command's mutant draw over the patched RTL did not land on the inversion. The ECO configuration's two faults
-  (the inversion dropped, the reset left at 0x000) plant it, and the bench catches both.
-* Release 1.2: the ECO's detailed route reads every net and walks the whole die in each iteration (about 7 minutes and 16.7 GB each). It changed no net
-  outside the patch plan in runs r11 and r12, and the frozen check's bound on rerouted nets would fail if it did.
-* Release 1.2: the flow's stamps hash the build folder's absolute path, so a build folder copied to another checkout runs every stage again
-  (seen in run r11's preparation).
+* The flow's stamps hash the build folder's absolute path, so a build folder copied to another checkout runs every stage again.
+* The held-transfer sweep of ``reset_apb`` covers dac-domain accesses only, a ``SEQ_CTRL`` write and a segment top-lane write, with the reset at four phases of each cycle.
+  On the release 1.3 RTL every ``SEQ_CTRL`` trial had been performed before the reset, so a cut transfer that was never performed is seen only in the top-lane trials.
+  Adc-domain accesses, a plan top-lane write and a top-lane write set up inside the reset are not swept.
+  The check that ``apb_pready`` and ``apb_pslverr`` are 0 in reset looks only while ``apb_rst_n`` is low, not through the stretched internal reset.

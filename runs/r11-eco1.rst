@@ -1,7 +1,7 @@
 Run r11: the offset-binary ECO on release 1.1's database
 =========================================================
 
-Release 1.2 makes bit 11 of the four DAC words offset binary by a metal-only ECO (specification, Offset-binary ECO).
+Release 1.2 makes bit 11 of the four DAC words offset binary by a metal-only ECO (specification of release 1.2, Offset-binary ECO).
 Run r11 is the first run of ``eco/offset_binary.tcl`` and its sign-off, on a build whose release 1.1 stages are those of run r10:
 the build folder of run r10 (``4d89f06`` at six flow threads) was copied, and its base layers gave release 1.1's digest
 (``base digest: ... matches release 1.1``). The ECO script ran at six threads from 18:28 to 18:50 UTC on 21 December,
