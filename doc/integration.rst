@@ -70,7 +70,7 @@ clock-to-output delays and is read for setup, and the early file (``varazze_awg_
    read_liberty -max varazze_awg_func_SS.lib
    read_liberty -min varazze_awg_func_SS_early.lib
 
-The FF pair is read the same way. The early clock-to-output delays are shorter than the late ones by up to 22.9 ps at SS and 14.1 ps at FF at 10 fF,
+The FF pair is read the same way. The early clock-to-output delays are shorter than the late ones by up to 21.4 ps at SS and 12.4 ps at FF at 10 fF (run r15, the worst of rise and fall of each port group),
 because the kit's cells give a lower input capacitance for early analysis, which speeds up the clock tree and the output path.
 Each clock-to-output table is the flat timing of the final netlist and SPEF at each load of its axis, so it includes the wire from the output
 buffer to the pin, and the output pins carry no capacitance of their own.
@@ -81,7 +81,7 @@ The reset ports' arcs come from the SDC's assertion bounds, which are the requir
 
 ``make handoff-timing-check`` times each pair in a wrapper against the flat netlist and SPEF at every port, with the func SDC less its derates,
 internal objects and driving cells, and 10 fF on each output. No port may read more than 0.5 ps optimistic, in setup with the late file or in hold with the early one.
-On run r9's database the largest differences were these. Each entry gives the largest optimism and then the largest
+On run r15's database the largest differences were these. Each entry gives the largest optimism and then the largest
 pessimism of the model against flat timing in that group of ports, in ps.
 
 .. list-table::
@@ -95,27 +95,27 @@ pessimism of the model against flat timing in that group of ports, in ps.
      - FF hold
    * - DAC and marker outputs
      - 50
-     - 0.107, 0.210
-     - 0.232, 0.113
-     - 0.112, 0.220
-     - 0.221, 0.107
+     - 0.107, 0.233
+     - 0.226, 0.113
+     - 0.108, 0.222
+     - 0.222, 0.108
    * - APB outputs
      - 34
-     - 0.010, 0.021
-     - 0.009, 0.000
-     - 0.000, 0.004
+     - 0.010, 0.028
+     - 0.005, 0.000
+     - 0.000, 0.007
      - 0.006, 0.001
    * - loopback inputs (``adc_data``)
      - 12
      - 0.000, 0.000
      - 0.000, 0.000
-     - 0.000, 0.000
+     - 0.001, 0.001
      - 0.000, 0.000
    * - APB inputs
      - 47
      - 0.002, 0.002
      - 0.000, 0.000
-     - 0.002, 0.002
+     - 0.001, 0.003
      - 0.000, 0.000
    * - scan outputs
      - 16
@@ -406,7 +406,7 @@ Not signed off
 
 Sign-off judges the block as one flat layout. These items are outside what it judged, or missed:
 
-* Hold inside the block is met by +6.95 ps at FF in shift (release 1.2, run r11; +6.76 ps in release 1.1) and +10.2 ps in func and capture, judged on the block alone. Flat timing of a chip with the block
+* Hold inside the block is met by +7.9 ps at FF in every mode (release 1.3, run r15), judged on the block alone. Flat timing of a chip with the block
   inside it can read internal hold a few picoseconds worse (the chip's extraction around the block and its clock arrivals), so the chip top
   should time hold flat, with the block's internal paths included, rather than rely on this margin.
 * The SRAMs have no layout, so DRC and LVS inside the six macro areas are the chip top's (Hand-off views).

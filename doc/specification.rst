@@ -752,7 +752,7 @@ Worst paths and setup margin
 ----------------------------
 
 ``make worst-paths`` lists the three worst setup and hold paths of each mode at SS and FF on the final database.
-Run r14's report is quoted in its record.
+Run r15's report, which gives the same paths as run r14's, is quoted in its record.
 
 The worst setup path of run r14, +53.7 ps in func and capture at SS, runs from band 0's cosine table register ``u_dac.u_band0.u_sincos.cosine_q[4]``
 into the rotator's multiplier, ``u_dac.u_band0.u_rotator.u_i_cos.pair_sum[1][16]``. It has 19 levels, 867.7 ps of cell delay, 15.8 ps of wire and 8.8 ps of skew.

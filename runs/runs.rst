@@ -252,3 +252,30 @@ over every mode and corner.
      - clean (80 of 400 windows)
      - 12,592
      - release 1.2: every part of ``make signoff`` passed; release 1.1's layout equal to run r10's, the ECO's to run r11's; SIGNOFF PASS for both configurations, ``--release`` too (`r12-release.rst`)
+   * - r13
+     - the flow of release 1.3 (``822d668``) in the working build, and ``signoff run --record`` on it
+     - +53.7 (sign-off, all modes)
+     - 0
+     - +7.9 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,620
+     - release 1.3's layout: keep-out 50.760 um, bridge mend; SIGNOFF PASS, rows of ``runs/signoff.csv`` renewed (`r13-build.rst`)
+   * - r14
+     - ``make signoff THREADS=8`` in a clean checkout, from the RTL
+     - +53.7 (sign-off, all modes)
+     - 0
+     - +7.9 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,620
+     - release 1.3: every part of ``make signoff`` passed, SIGNOFF PASS (29 passed), DEF equal to run r13's; the ``--release`` run was cut off when the machine was replaced (`r14-release.rst`)
+   * - r15
+     - ``make signoff THREADS=8`` in a clean checkout of ``53d4612``, from the RTL, and ``signoff run --release``
+     - +53.7 (sign-off, all modes)
+     - 0
+     - +7.9 (sign-off, all modes)
+     - 0
+     - clean (80 of 400 windows)
+     - 12,620
+     - release 1.3: every part of ``make signoff`` passed, every recorded figure equal to run r13's; SIGNOFF PASS with ``--release`` (`r15-release.rst`)
